@@ -1,0 +1,24 @@
+// Queue RAM wrapper: one 64x64 1R1W ASAP7 register file macro on one clock, written without a mask.
+module queue_ram (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule

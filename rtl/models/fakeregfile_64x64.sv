@@ -1,0 +1,28 @@
+// Behavioural simulation model of the ASAP7 fakeregfile_64x64 1R1W register file with a bit write mask.
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [64];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
