@@ -81,9 +81,9 @@ Every header is launched. A dropped one goes out with ``bc_sequence_only`` set, 
 Slot accounting
 ---------------
 
-A port holds at most one copy of a slot, so each partition keeps one outstanding bit per local port and slot (4 x 128). The bit is set when the copy is queued at P4 and cleared by the port's return. A return whose bit is clear is a stray, counted and ignored. In the cycle that a copy is queued, a return for the same port and slot is judged against the bit's old value.
+A port holds at most one copy of a slot, so each partition keeps one outstanding bit per local port and slot (4 x 128). The bit is set when the copy is written into its queue (edge 9) and cleared by the port's return. Returns are registered as they arrive and judged in the next cycle. A return whose bit is clear is a stray, counted and ignored. A return judged in the cycle that the same port and slot is set is judged against the old value, so it is a stray and the set wins.
 
-Each partition also keeps an active bit per slot, set at P4 by every header that is not sequence-only, members or not. A slot whose active bit is set and whose four outstanding bits are clear moves to the partition's done-pending vector. One ``done_valid`` with ``done_slot`` leaves per cycle, chosen from the vector by a rotating pointer.
+Each partition also keeps an active bit per slot, set with the queue write by every header that is not sequence-only, members or not. A slot whose active bit is set and whose four outstanding bits are clear moves to the partition's done-pending vector. One ``done_valid`` with ``done_slot`` leaves per cycle, chosen from the vector by a rotating pointer.
 
 The top clears bit p of a slot's mask on ``done`` from partition p. A ``done`` whose bit is already clear is counted in STRAY_DONE_COUNT and ignored, as is a ``done`` in the cycle that the same slot is launched. When a mask becomes zero, the slot's free-pending bit is set. Up to nine slots can come due in one cycle (eight ``done`` messages and a drop), so a free is never sent directly. One ``free_valid`` leaves per cycle from the 128-bit free-pending vector, chosen by a rotating pointer so that none waits longer than 128 cycles. A slot is busy while its mask is not zero or its free-pending bit is set.
 
@@ -96,7 +96,7 @@ Input FIFO (P0)
    Six entries. It takes every header that arrives, since the top only stops launching after the round trip. It is the only stall point: P1 to P5 never stall. It pops when P1 is free, that is, when configuration does not own the overlay RAM in that cycle and, with ``LANES`` below 4, the head's last pass is issued.
 
 Overlay RAM (P1, P2)
-   One ``fakeram7_64x256`` word per group, laid out as in the interface document. Configuration reads and writes whole words through a 256-bit staging register, since the RAM has no write mask. A configuration access takes the RAM for one cycle and has priority over the FIFO. P2 registers the word and checks each port's 64-bit parity. A port whose field fails is handled as a non-member and counted.
+   One ``fakeram7_64x256`` word per group, laid out as in the interface document. Configuration reads and writes whole words through a 256-bit staging register, since the RAM has no write mask. A configuration access takes the RAM for one cycle and has priority over a new header at the FIFO head, but not over the later passes of a header when ``LANES`` is below 4, so every pass of a header reads the same word. Sequence-only headers do not read the RAM, because the overlay words are undefined after reset. P2 registers the word and checks each port's 64-bit parity. A port whose field fails is handled as a non-member and counted.
 
 Lanes (P3)
    ``LANES`` copies of the rewrite: the address bits at and above the overlay size come from the base, lower bits are kept, and the requester ID is replaced. With four lanes each port has its own lane. With fewer, the members of a header are served in port order over ``ceil(members / LANES)`` passes, each pass reading the RAM again. The FIFO head then needs the member bits before P1, so a flop copy of them (64 groups x 4 bits, written with the overlay word) is kept in that case only. Non-member entries advance, and the active bit is set, on the header's last pass.
@@ -105,7 +105,7 @@ Ordering (P4)
    For each port a table of 32 entries, one per ingress port, each a valid bit and a 10-bit sequence. The rule is given in the interface document. The table entry, the comparison and the write back form a loop of one cycle, so that back-to-back copies from one ingress port see each other's update. An accepted copy writes its entry and advances the queue tail in the same cycle.
 
 Queues (P5)
-   Per port 64 entries in three ``fakeregfile_64x64`` RAMs side by side, 192 bits. Bits 62:0 of the copy and a parity bit go in the first RAM, bits 125:63 and parity in the second, bits 143:126 and parity in the third. The read pointer reads only entries written on an earlier edge. Reads have one cycle of latency into a two-entry output skid, so ``eg_valid`` and ``eg_data`` come from flops and the port sustains one copy per cycle. A queued copy that fails parity on read is counted and still delivered.
+   Per port 64 entries in three ``fakeregfile_64x64`` RAMs side by side, 192 bits. Each RAM word holds 63 bits of the copy and an even parity bit in bit 63: bits 62:0 of the copy in the first RAM, 125:63 in the second, and 143:126 in the third, whose unused bits carry the BIST pattern. The read pointer reads only entries written on an earlier edge. Reads have one cycle of latency into a two-entry output skid, so ``eg_valid`` and ``eg_data`` come from flops and the port sustains one copy per cycle. A queued copy that fails parity on read is counted and still delivered.
 
 Flow control
 ------------
@@ -121,7 +121,7 @@ With ``LANES`` = 4 and ``eg_ready`` high, the FIFO holds at most one header and 
 Configuration path
 ------------------
 
-The AHB-Lite slave in the top decodes the address. Top registers answer from the top. For a partition window, the top sends one request on the spine: ``cfg_valid`` (one wire per partition), ``cfg_write``, ``cfg_addr[5:0]`` and ``cfg_wdata[31:0]``, all registered. The partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``, after any RAM cycle that the request needs. The top keeps one request outstanding and holds ``ahb_hreadyout`` low until the answer. The partition ignores ``cfg_valid`` while in reset.
+The AHB-Lite slave in the top decodes the address. Top registers answer from the top. For a partition window, the top sends one request on the spine: ``cfg_valid`` (one wire per partition), ``cfg_write``, ``cfg_addr[5:0]`` and ``cfg_wdata[31:0]``, all registered. ``cfg_valid`` is a one-cycle pulse. The partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``: one cycle after a register access or after an overlay write's RAM cycle, and one cycle later for an overlay read, whose word passes through the staging register. ``cfg_rdata`` is 0 on the answer to a write. The top keeps one request outstanding and holds ``ahb_hreadyout`` low until the answer. The partition ignores ``cfg_valid`` while in reset.
 
 BIST
 ----
@@ -135,7 +135,7 @@ The partition's states are idle, waiting, running and held.
 * Running ends after the last element. The queue pointers are reset, ``bist_done`` rises and ``bist_fail`` shows the result. The overlay words are left all zero.
 * Held keeps ``bc_hold`` high until PART_CONTROL bit 0 is written. Headers held at T0 to T2 meanwhile are not launched against cleared overlay words.
 
-Egress is blocked from waiting to held. The top starts a run of every partition on a TAP request and shows each partition's ``bist_done`` and ``bist_fail`` in STATUS and in the TAP's BIST_STATUS.
+Egress is blocked while running and held. In waiting, queued copies still drain, since the partition waits for them. ``bist_done`` rises at the end of the first run after reset and stays high until reset. ``bist_fail`` shows the result of the last run. The top starts a run of every partition on a TAP request and shows each partition's ``bist_done`` and ``bist_fail`` in STATUS and in the TAP's BIST_STATUS.
 
 TAP and its crossing
 --------------------

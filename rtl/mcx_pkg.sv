@@ -48,4 +48,25 @@ package mcx_pkg;
   parameter int QUEUE_HOLD = FIFO_DEPTH + 3 + ROUND_TRIP;
   parameter int QUIET_CYCLES = 8;
 
+  // PARTITION REGISTERS, WORD INDEX r
+  parameter int REG_STAGE0 = 0;
+  parameter int REG_OVERLAY_CMD = 8;
+  parameter int REG_PART_STATUS = 9;
+  parameter int REG_PART_CONTROL = 10;
+  parameter int REG_BASE_HIGH0 = 12;
+  parameter int REG_ORDER_DROPS = 16;
+  parameter int REG_PARITY_ERRORS = 17;
+  parameter int REG_STRAY_RELEASES = 18;
+  parameter int BASE_HIGH_W = 18;     // overlay base [63:46]
+  parameter int COUNTER_W = 16;
+
+  // BIST STATES, AS READ IN PART_STATUS
+  parameter logic [1:0] BIST_IDLE = 2'd0;
+  parameter logic [1:0] BIST_WAITING = 2'd1;
+  parameter logic [1:0] BIST_RUNNING = 2'd2;
+  parameter logic [1:0] BIST_HELD = 2'd3;
+
+  // PASSES OF ONE HEADER THROUGH THE LANES
+  parameter int PASSES = (LOCAL_PORTS + LANES - 1) / LANES;
+
 endpackage
