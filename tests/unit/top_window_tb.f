@@ -1,0 +1,6 @@
+rtl/mcx_pkg.sv
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/lib/clock_gate.sv
+rtl/top/mcx_adder.sv
+rtl/top/mcx_window.sv
+tests/unit/top_window_tb.sv
