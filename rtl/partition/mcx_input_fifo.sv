@@ -59,8 +59,16 @@ module mcx_input_fifo
     end
   end
 
+  // HEAD SELECT
+  // An and-or select over the six entries, so that the unused pointer codes read zero and not an x.
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      head_data = head_data | ({WIDTH{read_pointer_q == 3'(i)}} & entry_q[i]);
+    end
+  end
+
   assign head_valid = (count_q != 3'd0);
-  assign head_data = entry_q[read_pointer_q];
   assign count = count_q;
 
   // CHECKS

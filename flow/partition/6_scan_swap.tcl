@@ -1,0 +1,46 @@
+source flow/partition/settings.tcl
+read_db $build/5_grid.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOP SWAP
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with SE on scan_en. SI stays open until
+# the chains are stitched after placement. Synchronizer flops keep their plain cells and stay out of
+# the chains.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} continue
+  if {[string match $synchronizer_pattern [$inst getName]]} {
+    lappend kept [$inst getName]
+    continue
+  }
+  set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL"} { error "no scan twin for [[$inst getMaster] getName]" }
+
+  # The twin has more pins, which swapMaster refuses, so a new instance takes the old one's name and nets.
+  set name [$inst getName]
+  set nets [lmap pin {CLK D QN} { [$inst findITerm $pin] getNet }]
+  $inst rename "${name}.plain"
+  set scan [odb::dbInst_create $block $twin $name]
+  foreach pin {CLK D QN} net $nets {
+    if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+global_connect
+puts "swapped $swapped flops to scan flops, kept [llength $kept] synchronizer flops: $kept"
+
+set plain [lmap inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match DFF* $name] || [string match DFFASRHQN* $name]} continue
+  if {[string match $synchronizer_pattern [$inst getName]]} continue
+  $inst getName
+}]
+if {[llength $plain]} { error "flops left without a scan twin: [lrange $plain 0 9]" }
+
+write_db $build/6_scan_swap.odb
