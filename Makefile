@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/partition.mk
+include flow/top.mk
 
 .PHONY: all
 all: partition

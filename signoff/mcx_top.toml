@@ -1,8 +1,11 @@
 include = "signoff/mcx_top.limits.toml"
 design = "designs/mcx_top.json"
 
+# The four shift phases come from one tester clock, a quarter period apart.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [files]
-synth = "build/top/synth/mcx_top.v"
+synth = "build/top/synth/synth.v"
 def = "build/top/final/mcx_top.def"
 gds = "build/top/final/mcx_top.gds"
 

@@ -1,0 +1,87 @@
+# TOP FLOW
+# From synthesis to global placement of mcx_top, with the partitions as macros from their abstract
+# views. Every stage is a file target behind a content stamp (stamp and FORCE come from the
+# partition's make include).
+
+TOP_TOP := mcx_top
+TOP_BUILD ?= build/top
+export TOP_BUILD
+TB := $(TOP_BUILD)
+
+# RTL
+# The design file's list when there is one, else the top's own sources. The partition is left out,
+# since the top reads it as a macro, and so are the RAM wrappers and models that only it uses.
+TOP_LEFT_OUT := rtl/models/% rtl/partition/% rtl/$(PARTITION_TOP).sv rtl/lib/overlay_ram.sv rtl/lib/queue_ram.sv
+ifneq ($(wildcard designs/$(TOP_TOP).json),)
+TOP_RTL ?= $(filter-out $(TOP_LEFT_OUT),$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TOP_TOP).json))
+else
+TOP_RTL ?= $(filter-out $(TOP_LEFT_OUT),$(wildcard rtl/*_pkg.sv) $(wildcard rtl/lib/*.sv) \
+  $(wildcard rtl/top/*.sv) rtl/$(TOP_TOP).sv)
+endif
+
+# PARTITION VIEWS
+TOP_PARTITION_LEF ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP).lef
+TOP_PARTITION_SLOW_LIB ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP)_ss.lib
+export TOP_PARTITION_LEF TOP_PARTITION_SLOW_LIB
+
+TOP_SDC := constraints/mcx_top.sdc constraints/mcx_top_func.sdc constraints/mcx_top_shift.sdc
+TOP_SCRIPTS := flow/top/settings.tcl flow/top/common.tcl
+
+# SYNTHESIS
+$(TB)/synth/synth.md5: $(TOP_RTL) $(TOP_PARTITION_SLOW_LIB) FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_PARTITION_SLOW_LIB) tools/synth.tcl $(TOP_SDC),$(SYNTHESIS_VERSION))
+
+$(TB)/synth/synth.v: $(TB)/synth/synth.md5
+	$(call synthesize,$(TOP_TOP),$(TOP_RTL),constraints/mcx_top_func.sdc,$(TOP_PARTITION_SLOW_LIB),$(TB)/synth)
+	$(call check_synthesis_log,$(TB)/synth/synth.log)
+	$(call report_cells,$(TB)/synth)
+
+# LAYOUT STAGES
+# $(call top_stage,STAGE,INPUT,OUTPUT[,MORE]): flow/top/STAGE.tcl reads INPUT and the files MORE,
+# and writes OUTPUT.
+define top_stage
+$(TB)/$(1).md5: $(2) FORCE
+	$$(call stamp,$(2) flow/top/$(1).tcl $(TOP_SCRIPTS) $(4),$(LAYOUT_VERSION))
+
+$(3): $(TB)/$(1).md5
+	$$(call layout,flow/top/$(1).tcl,$(TB)/$(1).log)
+endef
+
+$(eval $(call top_stage,1_floorplan,$(TB)/synth/synth.v,$(TB)/1_floorplan.odb,$(TOP_PARTITION_LEF) $(TOP_PARTITION_SLOW_LIB)))
+$(eval $(call top_stage,2_pins,$(TB)/1_floorplan.odb,$(TB)/2_pins.odb))
+$(eval $(call top_stage,3_grid,$(TB)/2_pins.odb,$(TB)/3_grid.odb))
+$(eval $(call top_stage,4_place,$(TB)/3_grid.odb,$(TB)/4_place.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
+
+$(TB)/power_sources.toml $(TB)/bumps.txt: $(TB)/3_grid.odb ;
+$(TB)/4_place.def $(TB)/4_place_timing.rpt: $(TB)/4_place.odb ;
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-pins top-grid top-place top
+top-synth: $(TB)/synth/synth.v
+top-floorplan: $(TB)/1_floorplan.odb
+top-pins: $(TB)/2_pins.odb
+top-grid: $(TB)/3_grid.odb
+top-place: $(TB)/4_place.odb $(TB)/4_place.def
+	@grep -E '^(worst slack|tns)' $(TB)/4_place.log
+top: top-place
+
+# CHECKS
+# The floorplan check runs on the placed DEF and on a bad case, which must fail on each rule.
+TOP_CHECK := python3 scripts/check_top_floorplan.py --settings flow/top/settings.tcl
+.PHONY: ci-top check-top-floorplan check-top-floorplan-bad
+check-top-floorplan: $(TB)/4_place.def $(TB)/bumps.txt
+	$(TOP_CHECK) $< --partition-lef $(TOP_PARTITION_LEF) --bumps $(TB)/bumps.txt
+
+check-top-floorplan-bad:
+	mkdir -p $(TB)
+	! $(TOP_CHECK) tests/cases/top_floorplan_bad.def --partition-lef tests/cases/top_floorplan_bad.lef \
+	  --bumps tests/cases/top_bumps_bad.txt > $(TB)/floorplan_bad.txt
+	grep -q 'channel between u_partition1 and u_partition2 is 12.000 um' $(TB)/floorplan_bad.txt
+	grep -q 'u_partition6 is N, planned FS' $(TB)/floorplan_bad.txt
+	grep -q 'pin eg_data\[0\] is on the west edge, planned north' $(TB)/floorplan_bad.txt
+	grep -q 'pin in_hdr\[0\] is on M8' $(TB)/floorplan_bad.txt
+	grep -q 'bump pitch 40.000 um' $(TB)/floorplan_bad.txt
+	@echo "the bad top floorplan case fails as it should"
+
+ci-top: top-place check-top-floorplan check-top-floorplan-bad
