@@ -64,7 +64,15 @@
     ],
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2 +stress",
+      "+test=ordering",
+      "+test=slots",
+      "+test=config",
+      "+test=bist",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=crossing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -161,7 +161,8 @@ module mcx_tap
 
   // BIST REQUEST
   // Four-phase: the request stays high until the acknowledge is seen, and a new one waits for it to fall.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // It is updated on the falling edge of tck in Update-DR, as IEEE 1149.1 updates a data register.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request <= 1'b0;
     end else if (request & acknowledge_sync) begin

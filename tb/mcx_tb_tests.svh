@@ -1,0 +1,754 @@
+// WORKLOAD
+task automatic test_workload();
+  longint headers_start;
+  longint copies_start;
+  longint edge_start;
+  real header_rate;
+  real copy_rate;
+
+  standard_window();
+  set_group_enable('1);
+  configure_group(5, 32'hFFFF_FFFF);
+  randomize_base_high();
+  egress.set_ready(100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 2;
+  ingress.random_groups = '{5};
+  ingress.rate_percent = 100;
+
+  max_cycles = 6000;
+  cycles(200);
+  headers_start = ingress.headers_taken;
+  copies_start = egress.copies_taken;
+  edge_start = edge_count;
+  cycles(600);
+  header_rate = real'(ingress.headers_taken - headers_start) / real'(edge_count - edge_start);
+  copy_rate = real'(egress.copies_taken - copies_start) / real'(edge_count - edge_start);
+  $display("FIGURE header_rate %0.3f", header_rate);
+  $display("FIGURE copy_rate %0.3f", copy_rate);
+  $display("FIGURE cycles %0d", edge_count - edge_start);
+  if (header_rate < 1.0) fail($sformatf("header rate %0.3f below 1.0", header_rate));
+  if (copy_rate < 32.0) fail($sformatf("copy rate %0.3f below 32.0", copy_rate));
+  drain("workload");
+endtask
+
+// MIXED TRAFFIC
+task automatic random_setup(int group_count, output int groups [$]);
+  logic [63:0] base;
+  logic [63:0] enable;
+  int shift;
+  int count;
+  int disabled [$];
+
+  shift = bench_random::range(6, 24);
+  count = bench_random::range(group_count + 4, 64);
+  base = bench_random::next64();
+  if (bench_random::chance(50)) base = base >> bench_random::range(8, 40);
+  base = base & ~64'd3;
+  if (base > 64'hF000_0000_0000_0000) base = base >> 4;
+  set_window(base, shift, count, 1);
+
+  groups.delete();
+  while (groups.size() < group_count) begin
+    int group;
+    bit seen;
+    group = bench_random::range(0, count - 1);
+    seen = 0;
+    foreach (groups[k]) if (groups[k] == group) seen = 1;
+    if (!seen) groups.push_back(group);
+  end
+
+  enable = '0;
+  ingress.random_groups.delete();
+  ingress.disabled_groups.delete();
+  foreach (groups[k]) begin
+    logic [31:0] members;
+    case (k % 4)
+      0: members = 32'hFFFF_FFFF;
+      1: members = bench_random::next32();
+      2: members = bench_random::next32() & bench_random::next32() & bench_random::next32();
+      default: members = 32'(1) << bench_random::range(0, 31);
+    endcase
+    if (k == group_count - 1) members = '0;
+    configure_group(groups[k], members);
+    if (k == 1) begin
+      // one port field with a wrong parity bit
+      int partition;
+      word_t word;
+      partition = bench_random::range(0, PARTITIONS - 1);
+      word = group_word[partition][groups[k]];
+      word[64 * bench_random::range(0, 3) + 63] ^= 1'b1;
+      write_overlay(partition, groups[k], word);
+    end
+    if (k == 2) ingress.disabled_groups.push_back(groups[k]);
+    else begin
+      enable[groups[k]] = 1'b1;
+      ingress.random_groups.push_back(groups[k]);
+    end
+  end
+  for (int g = 0; g < count; g++) if (!enable[g] && bench_random::chance(20)) ingress.disabled_groups.push_back(g);
+  set_group_enable(enable);
+  randomize_base_high();
+endtask
+
+task automatic mixed_phase(int length, bit stress);
+  ingress.rate_percent = bench_random::range(40, 100);
+  ingress.outside_percent = 20;
+  ingress.disabled_percent = 15;
+  for (int p = 0; p < PORTS; p++) egress.ready_percent[p] = bench_random::range(stress ? 30 : 60, 100);
+  egress.burst_percent = stress ? 1 : 0;
+  egress.burst_max = 300;
+  egress.release_delay_min = 1;
+  egress.release_delay_max = stress ? 60 : 20;
+  egress.stray_percent = 1;
+  cycles(length);
+endtask
+
+task automatic test_mixed();
+  int groups [$];
+  bit stress;
+  stress = $test$plusargs("stress");
+  max_cycles = 16000;
+  random_setup(5, groups);
+  mixed_phase(stress ? 3000 : 2500, stress);
+  drain("mixed");
+endtask
+
+// ORDERING
+task automatic send_group(int group, int ingress_port, int sequence_number = -1);
+  request_t request;
+  request = ingress.group_request(group, ingress_port);
+  request.sequence_number = sequence_number;
+  ingress.push(request);
+endtask
+
+task automatic send_address(logic [63:0] address, int ingress_port, int sequence_number = -1);
+  request_t request;
+  request = ingress.group_request(0, ingress_port);
+  request.kind = KIND_ADDRESS;
+  request.address = address;
+  request.sequence_number = sequence_number;
+  ingress.push(request);
+endtask
+
+task automatic wait_sent(int limit = 20000);
+  int waited;
+  waited = 0;
+  while (!ingress.idle()) begin
+    @(tick);
+    waited++;
+    if (waited > limit) begin
+      fail($sformatf("edge %0d: ingress stuck with %0d headers to send", edge_count, ingress.requests.size()));
+      finish_run();
+    end
+  end
+endtask
+
+task automatic first_writes(string what);
+  longint refused;
+  refused = model.order_refused;
+  for (int i = 0; i < INGRESS; i++) begin
+    int first;
+    case (i)
+      0: first = 0;
+      1: first = 1023;
+      2: first = 512;
+      3: first = 511;
+      default: first = -1;
+    endcase
+    send_group(3, i, first);
+  end
+  wait_sent();
+  wait_quiet();
+  if (model.order_refused != refused) fail($sformatf("%s: first writes refused", what));
+endtask
+
+task automatic latency_case(int group, logic [31:0] members, string what);
+  longint taken;
+  wait_quiet();
+  cycles(20);
+  for (int p = 0; p < PORTS; p++) egress.rise_edge[p] = -1;
+  send_group(group, 6);
+  wait_sent();
+  taken = ingress.last_taken_edge;
+  cycles(30);
+  for (int p = 0; p < PORTS; p++) begin
+    if (members[p]) begin
+      if (egress.rise_edge[p] - taken != 11)
+        fail($sformatf("%s: port %0d copy presented after edge %0d, expected 11", what, p, egress.rise_edge[p] - taken));
+    end else if (egress.rise_edge[p] >= 0) begin
+      fail($sformatf("%s: port %0d presented a copy", what, p));
+    end
+  end
+  $display("FIGURE latency_edges %0d", egress.rise_edge[members[0] ? 0 : 4] - taken);
+  wait_quiet();
+endtask
+
+task automatic test_ordering();
+  longint refused;
+  int base;
+  word_t word;
+  logic [63:0] copy_address;
+  int shown;
+
+  max_cycles = 16000;
+  standard_window();
+  configure_group(1, 32'h0000_0200);         // port 9
+  configure_group(2, 32'h0000_000F);         // partition 0
+  configure_group(3, 32'hFFFF_FFFF);
+  configure_group(4, 32'h0000_00F0);         // partition 1
+  configure_group(6, 32'h0000_0000);
+  configure_group(8, 32'hFFFF_FFFF);
+  set_group_enable(64'h0000_0000_0000_015E);
+  egress.set_ready(100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 8;
+
+  // first write of each ingress port after reset
+  first_writes("after reset");
+
+  // 600 writes outside the window, then one to port 9
+  refused = model.order_refused;
+  for (int k = 0; k < 600; k++) ingress.push(ingress.outside_request(3));
+  send_group(1, 3);
+  // 600 writes to partition 0 only, then one to port 9
+  for (int k = 0; k < 600; k++) send_group(2, 4);
+  send_group(1, 4);
+  wait_sent();
+  wait_quiet();
+  if (model.order_refused != refused) fail("600 skipped writes: the write to port 9 was refused");
+  if (model.expected[9].size() != 0) fail("600 skipped writes: port 9 copies outstanding");
+
+  // refusal and advance, relative to the next sequence b of ingress port 7
+  base = int'(ingress.next_sequence[7]);
+  send_group(1, 7, base);
+  send_group(1, 7, base);                    // d = 0
+  send_group(1, 7, (base + 1014) % 1024);    // d = 1014
+  send_group(1, 7, (base + 1) % 1024);
+  send_group(1, 7, (base + 513) % 1024);     // d = 512
+  send_group(1, 7, (base + 512) % 1024);     // d = 511
+  for (int s = 513; s < 813; s++) send_group(6, 7, (base + s) % 1024);
+  send_group(1, 7, (base + 1067) % 1024);    // d = 511 only after the advance to b + 556
+  send_group(1, 7, (base + 1068) % 1024);
+  wait_sent();
+  wait_quiet();
+  if (model.order_refused != refused + 3) fail($sformatf("ordering: %0d copies refused, expected 3", model.order_refused - refused));
+  check_counters("ordering");
+
+  // latency from the ingress handshake to eg_valid
+  latency_case(3, 32'hFFFF_FFFF, "latency, all ports");
+  latency_case(4, 32'h0000_00F0, "latency, partition 1");
+
+  // overlay above bit 45: base 0x8000_0000_0000_1000, size 12, at port 20
+  ahb_write(partition_address(5, R_BASE_HIGH), 32'h2_0000);
+  word = group_word[5][8];
+  word[63:0] = make_field(1'b1, 12, 16'hBEEF, 40'h40);
+  write_overlay(5, 8, word);
+  expect_read(partition_address(5, R_BASE_HIGH), 32'h2_0000, "BASE_HIGH0 of partition 5");
+  send_address(64'h0000_0000_1000_08BC, 9);
+  wait_sent();
+  cycles(20);
+  copy_address = {egress.last_copy[20][61:0], 2'b00};
+  if (copy_address !== 64'h8000_0000_0000_18BC || egress.last_copy[20][77:62] !== 16'hBEEF)
+    fail($sformatf("overlay above bit 45: copy address %h requester %h, expected 80000000000018bc and beef",
+                   copy_address, egress.last_copy[20][77:62]));
+  wait_quiet();
+
+  // a field with a wrong parity bit in partition 3
+  word = group_word[3][3];
+  word[64 + 63] ^= 1'b1;                     // port 13
+  write_overlay(3, 3, word);
+  for (int k = 0; k < 10; k++) send_group(3, 11);
+  wait_sent();
+  wait_quiet();
+  if (model.parity_errors[3] != 10) $fatal(1, "bench: parity case");
+  check_counters("parity");
+
+  // first writes again after a reset in the middle of traffic
+  ingress.random_groups = '{3};
+  ingress.rate_percent = 100;
+  cycles(100);
+  reset_fabric();
+  ingress.stop();
+  forget_overlays();
+  standard_window();
+  configure_group(3, 32'hFFFF_FFFF);
+  set_group_enable(64'h8);
+  first_writes("after rst_n");
+  check_counters("ordering end");
+endtask
+
+// SLOTS
+task automatic test_slots();
+  longint collisions_start;
+
+  max_cycles = 12000;
+  standard_window();
+  configure_group(1, 32'hFFFF_FFFF);
+  configure_group(2, 32'h4000_0208 | 32'h0002_0000);  // ports 3, 9, 17, 30
+  configure_group(3, 32'h0000_0000);
+  configure_group(4, 32'h0F0F_0F0F);
+  set_group_enable(64'h0000_0000_0000_000E);
+  egress.set_ready(100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 30;
+  ingress.random_groups = '{1, 2, 3};
+  ingress.disabled_groups = '{4, 5};
+  ingress.outside_percent = 25;
+  ingress.disabled_percent = 20;
+  ingress.rate_percent = 100;
+
+  // frees colliding, one header per cycle
+  collisions_start = model.collisions;
+  cycles(1500);
+  $display("FIGURE collisions %0d", model.collisions - collisions_start);
+  if (model.collisions - collisions_start <= 128) fail($sformatf("only %0d free collisions", model.collisions - collisions_start));
+
+  // stray and repeated returns
+  egress.stray_percent = 5;
+  cycles(800);
+
+  // busy slots reissued, mostly on out-of-window headers
+  egress.stray_percent = 1;
+  ingress.reissue_percent = 5;
+  ingress.reissue_outside_percent = 70;
+  for (int p = 0; p < PORTS; p++) egress.ready_percent[p] = bench_random::range(50, 100);
+  cycles(1200);
+  $display("FIGURE strays %0d", model.stray_injected);
+  $display("FIGURE reissued %0d", ingress.reissued);
+  if (ingress.reissued < 10) fail("too few busy slots reissued");
+  ingress.reissue_percent = 0;
+  drain("slots");
+endtask
+
+// CONFIGURATION
+task automatic test_config();
+  word_t word;
+  logic [31:0] addresses [$];
+  int unused_indexes [4];
+  logic [31:0] unmapped [6];
+
+  max_cycles = 16000;
+  unused_indexes = '{11, 19, 40, 63};
+  unmapped = '{32'h0000_0C00, 32'h0000_1000, 32'h0000_000C, 32'h0000_0200, 32'h0000_03FC, 32'hFFFF_FFFC};
+
+  // reset values
+  addresses = '{WINDOW_BASE_LO, WINDOW_BASE_HI, WINDOW_CFG, GROUP_ENABLE_LO, GROUP_ENABLE_HI,
+                IRQ_ENABLE, IRQ_STATUS, DROP_COUNT, STRAY_DONE_COUNT, STATUS};
+  foreach (addresses[k]) expect_read(addresses[k], 32'h0, "reset value");
+  for (int p = 0; p < PARTITIONS; p++) begin
+    for (int r = R_BASE_HIGH; r < R_BASE_HIGH + 4; r++) expect_read(partition_address(p, r), 32'h0, "BASE_HIGH reset value");
+    expect_read(partition_address(p, R_PART_STATUS), 32'h0, "PART_STATUS reset value");
+    for (int r = R_ORDER_DROPS; r <= R_STRAY_RELEASES; r++) expect_read(partition_address(p, r), 32'h0, "counter reset value");
+  end
+
+  // read back
+  for (int k = 0; k < 6; k++) begin
+    logic [31:0] value;
+    value = bench_random::next32();
+    if (addresses[k] == WINDOW_CFG) value[14:8] = 7'(bench_random::range(0, 64));
+    ahb_write(addresses[k], value);
+    expect_model_read(addresses[k], "read back");
+  end
+  for (int p = 0; p < PARTITIONS; p++) begin
+    ahb_write(partition_address(p, R_BASE_HIGH + p % 4), bench_random::next32());
+    expect_model_read(partition_address(p, R_BASE_HIGH + p % 4), "BASE_HIGH read back");
+  end
+  for (int k = 0; k < 8; k++) ahb_write(partition_address(6, k), bench_random::next32());
+  for (int k = 0; k < 8; k++) expect_model_read(partition_address(6, k), "STAGE read back");
+  ahb_write(partition_address(6, R_OVERLAY_CMD), 32'hFFFF_FFFF);
+  expect_read(partition_address(6, R_OVERLAY_CMD), 32'h0000_013F, "OVERLAY_CMD read back");
+  foreach (addresses[k]) if (k < 6) ahb_write(addresses[k], 32'h0);
+  foreach (unused_indexes[k]) begin
+    ahb_write(partition_address(2, unused_indexes[k]), 32'hFFFF_FFFF);
+    expect_read(partition_address(2, unused_indexes[k]), 32'h0, "unused partition word");
+  end
+
+  // ERROR responses, with no effect
+  ahb_write(WINDOW_CFG, 32'h0000_0A08);
+  expect_error(1, WINDOW_CFG, 3'd0, "byte write");
+  expect_error(1, WINDOW_CFG, 3'd1, "halfword write");
+  expect_error(1, WINDOW_CFG, 3'd3, "doubleword write");
+  expect_error(0, WINDOW_CFG, 3'd0, "byte read");
+  expect_error(1, partition_address(1, R_BASE_HIGH), 3'd1, "halfword partition write");
+  foreach (unmapped[k]) begin
+    expect_error(1, unmapped[k], 3'd2, "write outside the map");
+    expect_error(0, unmapped[k], 3'd2, "read outside the map");
+  end
+  expect_read(WINDOW_CFG, 32'h0000_0A08, "WINDOW_CFG after ERROR writes");
+  expect_read(partition_address(1, R_BASE_HIGH), 32'h0, "BASE_HIGH after ERROR write");
+
+  // overlay writes against headers of the same group
+  standard_window();
+  configure_group(9, 32'h5A5A_A5A5);
+  configure_group(10, 32'hFFFF_0000);
+  set_group_enable(64'h0000_0000_0000_0600);
+  randomize_base_high();
+  egress.set_ready(90);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 10;
+  ingress.random_groups = '{9};
+  ingress.rate_percent = 100;
+  cycles(50);
+  for (int n = 0; n < 16; n++) begin
+    int partition;
+    partition = bench_random::range(0, PARTITIONS - 1);
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] field;
+      field = random_field(1'b1);
+      field[0] = group_word[partition][9][64*k];
+      field[63] = ^field[62:0];
+      word[64*k +: 64] = field;
+    end
+    write_overlay(partition, 9, word);
+  end
+  ingress.stop();
+  wait_quiet();
+
+  // group and window enables against headers in flight
+  model.rejudge_on_change = 1;
+  ingress.random_groups = '{9, 10};
+  ingress.outside_percent = 10;
+  ingress.rate_percent = 100;
+  for (int n = 0; n < 16; n++) begin
+    cycles(bench_random::range(5, 30));
+    ahb_write(GROUP_ENABLE_LO, {21'b0, 1'(bench_random::range(0, 1)), 1'(bench_random::range(0, 1)), 9'b0});
+  end
+  ahb_write(GROUP_ENABLE_LO, 32'h0000_0600);
+  for (int n = 0; n < 6; n++) begin
+    cycles(bench_random::range(5, 30));
+    ahb_write(WINDOW_CFG, {1'(n % 2), 16'b0, 7'd64, 2'b0, 6'd8});
+  end
+  ahb_write(WINDOW_CFG, {1'b1, 16'b0, 7'd64, 2'b0, 6'd8});
+  cycles(100);
+  $display("FIGURE optional_headers %0d", model.optional_seen);
+  drain("enable changes");
+  model.rejudge_on_change = 0;
+
+  // register reads in traffic
+  ingress.random_groups = '{9};
+  ingress.rate_percent = 100;
+  for (int n = 0; n < 8; n++) begin
+    expect_model_read(WINDOW_CFG, "WINDOW_CFG in traffic");
+    expect_model_read(partition_address(n % 8, R_BASE_HIGH + n % 4), "BASE_HIGH in traffic");
+    expect_read(STATUS, 32'h0, "STATUS in traffic", 32'hFFFF_0000);
+  end
+  drain("config end");
+endtask
+
+// BIST
+task automatic tap_checks(string what);
+  logic [3:0] captured;
+  logic [63:0] data_out;
+  int length;
+
+  // IDCODE after Test-Logic-Reset
+  tap.reset_by_tms();
+  tap.shift_dr(64'h0, 32, data_out);
+  if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE %h", what, data_out[31:0]));
+  tap.shift_ir(TAP_BYPASS, captured);
+  if (captured[1:0] !== 2'b01) fail($sformatf("%s: instruction capture %b", what, captured));
+  tap.dr_length(1, length);
+  if (length != 1) fail($sformatf("%s: BYPASS length %0d", what, length));
+  tap.shift_ir(4'b0101, captured);
+  tap.dr_length(1, length);
+  if (length != 1) fail($sformatf("%s: unused code 0101 length %0d", what, length));
+  tap.shift_ir(TAP_BIST_START, captured);
+  tap.dr_length(1, length);
+  if (length != 1) fail($sformatf("%s: BIST_START length %0d", what, length));
+endtask
+
+task automatic check_tap_status(logic [17:0] expected, string what);
+  logic [17:0] status;
+  tap_read_status(status);
+  if (status !== expected) fail($sformatf("%s: BIST_STATUS %h, expected %h", what, status, expected));
+endtask
+
+task automatic test_bist();
+  logic [31:0] data;
+  int waited;
+  longint taken;
+
+  max_cycles = 30000;
+  scan_clocks_on = 1;
+  tap_checks("TAP");
+
+  // DR3: stalled port 5 with queued copies
+  standard_window();
+  configure_group(1, 32'hFFFF_FFFF);
+  configure_group(2, 32'h0000_0F20);
+  set_group_enable(64'h6);
+  egress.set_ready(100);
+  egress.stalled[5] = 1;
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 6;
+  for (int k = 0; k < 20; k++) send_group(2, k);
+  wait_sent();
+  cycles(40);
+  if (model.expected[5].size() != 20) fail($sformatf("BIST: %0d copies queued at port 5", model.expected[5].size()));
+  tap_request_bist();
+  cycles(200);
+  ahb_read(partition_address(1, R_PART_STATUS), data);
+  if (data[1:0] != 2'd1) fail($sformatf("BIST: partition 1 state %0d with port 5 stalled, expected waiting", data[1:0]));
+  ahb_read(STATUS, data);
+  if (data[7:0] != 8'hFF) fail($sformatf("BIST: STATUS %h while partition 1 waits, expected every hold", data));
+  egress.stalled[5] = 0;
+  wait_bist_done();
+  if (model.expected[5].size() != 0) fail("BIST: port 5 copies not delivered");
+  for (int p = 0; p < PARTITIONS; p++) expect_read(partition_address(p, R_PART_STATUS), 32'hB, "PART_STATUS after BIST", 32'hF);
+  expect_read(STATUS, 32'h00FF_00FF, "STATUS after BIST");
+  check_overlay_cleared(1);
+  check_overlay_cleared(2);
+  check_tap_status(18'h000FF, "BIST_STATUS after a run");
+  taken = ingress.headers_taken;
+  for (int k = 0; k < 8; k++) send_group(1, k);
+  cycles(300);
+  if (eg_valid !== '0 || ingress.headers_taken - taken > 4 || in_ready !== 1'b0)
+    fail($sformatf("BIST: %0d headers taken while held", ingress.headers_taken - taken));
+  rewrite_overlays();
+  resume_partitions();
+  cycles(20);
+  expect_read(STATUS, 32'h00FF_0000, "STATUS after resume");
+  for (int k = 0; k < 20; k++) send_group(k % 2 ? 1 : 2, k % 32);
+  wait_sent();
+  wait_quiet();
+  check_counters("BIST with a stalled port");
+
+  // a request while headers are on their way
+  ingress.random_groups = '{1, 2};
+  ingress.outside_percent = 10;
+  ingress.rate_percent = 100;
+  egress.release_delay_max = 20;
+  cycles(50);
+  tap_request_bist();
+  waited = 0;
+  while (in_ready !== 1'b0) begin
+    cycles(1);
+    waited++;
+    if (waited > 200) begin
+      fail("BIST in traffic: ingress never stalled");
+      break;
+    end
+  end
+  wait_bist_done();
+  cycles(200);
+  if (in_ready !== 1'b0 || eg_valid !== '0) fail("BIST in traffic: traffic moves before PART_CONTROL");
+  for (int p = 0; p < PARTITIONS; p++) expect_read(partition_address(p, R_PART_STATUS), 32'hB, "PART_STATUS held", 32'hF);
+  rewrite_overlays();
+  resume_partitions();
+  cycles(300);
+  drain("BIST in traffic");
+
+endtask
+
+// RESETS
+task automatic traffic_setup();
+  standard_window();
+  configure_group(1, 32'hFFFF_FFFF);
+  configure_group(2, bench_random::next32());
+  set_group_enable(64'h6);
+  randomize_base_high();
+  ingress.random_groups = '{1, 2};
+  ingress.outside_percent = 15;
+  for (int p = 0; p < PORTS; p++) egress.ready_percent[p] = bench_random::range(50, 100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 40;
+  ingress.rate_percent = 100;
+endtask
+
+task automatic after_fabric_reset(string what);
+  logic [31:0] data;
+  longint strays_before;
+  forget_overlays();
+  expect_read(WINDOW_CFG, 32'h0, {what, ": WINDOW_CFG after rst_n"});
+  expect_read(partition_address(3, R_BASE_HIGH + 1), 32'h0, {what, ": BASE_HIGH after rst_n"});
+  expect_read(partition_address(3, R_STRAY_RELEASES), 32'h0, {what, ": returns counted in reset"});
+  // returns of copies sent before the reset, for slots not yet reused
+  strays_before = model.stray_injected;
+  egress.stale_after_reset = 1;
+  cycles(40);
+  egress.stale_after_reset = 0;
+  $display("NOTE %s: %0d stale returns after rst_n", what, model.stray_injected - strays_before);
+  check_counters({what, ": stale returns"});
+  traffic_setup();
+endtask
+
+task automatic test_resets();
+  logic [63:0] data_out;
+  logic [3:0] captured;
+  int length;
+  longint taken_before;
+
+  max_cycles = 30000;
+  scan_clocks_on = 1;
+  tap.reset_by_tms();
+  traffic_setup();
+  cycles(300);
+
+  // rst_n alone: TAP keeps its instruction, link layers return in reset
+  tap.shift_ir(TAP_BIST_STATUS, captured);
+  egress.stale_during_reset = 1;
+  ingress.present_during_reset = 1;
+  reset_fabric();
+  egress.stale_during_reset = 0;
+  ingress.present_during_reset = 0;
+  ingress.stop();
+  tap.dr_length(18, length);
+  if (length != 18) fail($sformatf("rst_n alone: TAP data register length %0d, expected BIST_STATUS", length));
+  after_fabric_reset("rst_n alone");
+  cycles(300);
+
+  // rst_n alone with an access in the first cycle after it ends
+  for (int n = 0; n < 1; n++) begin
+    int id;
+    ingress.stop();
+    reset_request = 16;
+    @(tick);
+    while (rst_n !== 1'b1) @(tick);
+    ingress.stop();
+    taken_before = ingress.headers_taken;
+    send_group(1, 0);
+    id = ahb.request(0, WINDOW_CFG, 32'h0);
+    cycles(12);
+    if (ingress.headers_taken == taken_before) fail("first header after rst_n not taken within 12 cycles");
+    if (!ahb.results[id].done || ahb.results[id].error || ahb.results[id].data !== 32'h0)
+      fail("first AHB read after rst_n failed");
+    ahb.results.delete(id);
+    wait_quiet();
+    if (model.drop_count != 1) fail("first header after rst_n not dropped with the window off");
+    after_fabric_reset($sformatf("rst_n %0d", n));
+    cycles(bench_random::range(100, 300));
+  end
+
+  // trst_n alone in traffic, then an access in the first tck cycle after it
+  tap.shift_ir(TAP_BIST_STATUS, captured);
+  cycles(100);
+  tap.pulse_trst(40ns);
+  tap.move(1'b0);
+  tap.shift_dr(64'h0, 32, data_out);
+  if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("trst_n alone: IDCODE %h", data_out[31:0]));
+  cycles(100);
+
+  // both together
+  fork
+    tap.pulse_trst(40ns);
+    reset_fabric();
+  join
+  ingress.stop();
+  tap.move(1'b0);
+  tap.shift_dr(64'h0, 32, data_out);
+  if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("both resets: IDCODE %h", data_out[31:0]));
+  after_fabric_reset("both resets");
+  cycles(300);
+  drain("resets end");
+endtask
+
+// TAP REQUEST AGAINST RESETS
+task automatic crossing_rst(longint delay_cycles, inout int aborted, inout int stopped);
+  logic [31:0] status;
+  fork
+    tap_request_bist(1'b0);
+    begin
+      @(tap.update_dr);
+      repeat (delay_cycles) @(posedge clk);
+      reset_request = 16;
+    end
+  join
+  while (rst_n !== 1'b1 || reset_request != 0) @(tick);
+  cycles(12 * 40);
+  ahb_read(IRQ_STATUS, status);
+  if (status[3]) aborted++;
+  else stopped++;
+  ahb_write(IRQ_STATUS, 32'hF);
+  ahb_read(STATUS, status);
+  if (status[23:16] != 0 || status[7:0] != 0) begin
+    logic [31:0] state;
+    ahb_read(partition_address(0, R_PART_STATUS), state);
+    fail($sformatf("request with rst_n %0d cycles after it: STATUS %h and PART_STATUS %h of partition 0, expected no run",
+                   delay_cycles, status, state));
+    wait_bist_done();
+    resume_partitions();
+  end
+endtask
+
+task automatic crossing_trst(realtime delay, inout int runs);
+  logic [31:0] status;
+  bit ran;
+  fork
+    tap_request_bist();
+    begin
+      @(tap.update_dr);
+      #(delay);
+      tap.pulse_trst(40ns);
+    end
+  join
+  tap.move(1'b0);
+  ran = 0;
+  for (int n = 0; n < 30 && !ran; n++) begin
+    cycles(50);
+    ahb_read(STATUS, status);
+    if (status[7:0] != 0) ran = 1;
+  end
+  if (ran) begin
+    runs++;
+    wait_bist_done();
+    resume_partitions();
+  end
+  for (int n = 0; n < 8; n++) begin
+    cycles(50);
+    ahb_read(STATUS, status);
+    if (status[7:0] != 0) begin
+      fail($sformatf("trst_n %0t after the request: a second run", delay));
+      resume_partitions();
+      break;
+    end
+  end
+endtask
+
+task automatic test_crossing();
+  int aborted;
+  int stopped;
+  int runs;
+  logic [17:0] status;
+  longint delays [$];
+  realtime trst_delays [$];
+  logic [3:0] captured;
+
+  trst_delays = '{0ns, 60ns};
+
+  max_cycles = 40000;
+  scan_clocks_on = 1;
+  tap.reset_by_tms();
+  aborted = 0;
+  stopped = 0;
+  delays = '{0, 1, 2, 3, 5, 40, 240};
+  tap.shift_ir(TAP_BIST_START, captured);
+  foreach (delays[k]) crossing_rst(delays[k], aborted, stopped);
+  $display("FIGURE crossing_aborted %0d", aborted);
+  $display("FIGURE crossing_stopped %0d", stopped);
+  if (aborted == 0) fail("no request across rst_n was reported aborted");
+
+  // the next request works without trst_n
+  tap_read_status(status);
+  if (status[16] !== 1'b0) fail($sformatf("BIST_STATUS %h: request still busy", status));
+  tap_request_bist();
+  wait_bist_done();
+  check_tap_status(18'h000FF, "BIST_STATUS of the request after the rst_n cases");
+  resume_partitions();
+
+  // trst_n in each tck cycle of a request
+  runs = 0;
+  foreach (trst_delays[k]) crossing_trst(trst_delays[k], runs);
+  $display("FIGURE crossing_trst_runs %0d", runs);
+
+  // traffic after all of it
+  model.resume_bound();
+  tap.reset_by_tms();
+  forget_overlays();
+  standard_window();
+  configure_group(1, 32'hFFFF_FFFF);
+  set_group_enable(64'h2);
+  for (int k = 0; k < 32; k++) send_group(1, k);
+  wait_sent();
+  drain("crossing end");
+endtask
