@@ -70,6 +70,29 @@ foreach inst [$block getInsts] {
 }
 puts "head: $head_cells cells of [llength $head_modules] modules"
 
+# Synthesis flattens the head's logic, so only its registers keep a module name. The unnamed gates
+# that feed a head cell join the head too, or the placer strews them towards the spine.
+set queue [$head_group getInsts]
+set fan_in 0
+while {[llength $queue]} {
+  set inst [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      if {[$source getGroup] ne "NULL" || [string match "*.*" [$source getName]]} continue
+      $head_group addInst $source
+      lappend queue $source
+      incr fan_in
+    }
+  }
+}
+puts "head: $fan_in gates of its fan-in"
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. They are RVT, since nearly 5,000 of them sit on
 # short wires in the port bands and would otherwise take much of the SLVT share.

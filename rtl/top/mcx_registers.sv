@@ -115,7 +115,13 @@ module mcx_registers
     end
   end
 
-  assign stray_sum = {1'b0, stray_count} + {13'd0, stray_events};
+  mcx_adder #(.WIDTH(16)) u_stray_adder (
+    .a         (stray_count),
+    .b         ({12'd0, stray_events}),
+    .carry_in  (1'b0),
+    .sum       (stray_sum[15:0]),
+    .carry_out (stray_sum[16])
+  );
 
   always_ff @(posedge clk) begin
     if (reset | write_hit[DROP_COUNT]) begin
