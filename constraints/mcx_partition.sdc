@@ -13,9 +13,13 @@ set_clock_uncertainty -hold 8 [get_clocks {clk scan_clk}]
 # the test clock mux, so the only paths between them are mode-foreign ones: chain inputs into the
 # registers in functional mode, and functional inputs into them while shifting. Each direction is
 # bounded at the scan period, which either mode meets with room, and stays timed for signal integrity.
+# Hold is not checked across the two, since the clocks have no phase relation and the path is never
+# selected in the mode that would launch it.
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk] -group [get_clocks scan_clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks scan_clk]
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks scan_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk]
 
 # OCV DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -55,8 +59,8 @@ set_output_delay {*}$fabric -min 0 $outer_outputs
 
 # RESET
 # rst_n is asynchronous to clk and only its release is synchronized here. Its wire is held to one period
-# from the pin, and the synchronizer takes care of hold.
-set_input_delay {*}$fabric 0 [get_ports rst_n]
+# from the pin, not from the tree's mean arrival, and the synchronizer takes care of hold.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -33,6 +33,7 @@ PARTITION_SYNTH_RTL := $(PARTITION_RTL)
 endif
 
 PARTITION_SDC := constraints/mcx_partition.sdc constraints/mcx_partition_scan.sdc
+PARTITION_MODE_SDC := $(PARTITION_SDC) constraints/mcx_partition_func.sdc constraints/mcx_partition_shift.sdc
 PARTITION_RAM_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 PARTITION_SCRIPTS := flow/partition/settings.tcl flow/partition/common.tcl
 
@@ -79,13 +80,74 @@ $(eval $(call partition_stage,7_place,$(PB)/6_scan_swap.odb,$(PB)/7_place.odb,$(
 $(eval $(call partition_stage,8_scan_stitch,$(PB)/7_place.odb,$(PB)/8_scan_stitch.odb,$(PARTITION_SDC)))
 $(eval $(call partition_stage,9_place,$(PB)/8_scan_stitch.odb,$(PB)/9_place.odb,$(PARTITION_SDC)))
 $(eval $(call partition_stage,report_place,$(PB)/9_place.odb,$(PB)/9_place_timing.rpt,$(PARTITION_SDC)))
+$(eval $(call partition_stage,10_cts,$(PB)/9_place.odb,$(PB)/10_cts.odb,$(PARTITION_SDC)))
+$(eval $(call partition_stage,11_cts_repair,$(PB)/10_cts.odb,$(PB)/11_cts_repair.odb,$(PARTITION_MODE_SDC)))
+$(eval $(call partition_stage,12_global_route,$(PB)/11_cts_repair.odb,$(PB)/12_global_route.odb,$(PARTITION_MODE_SDC)))
+$(eval $(call partition_stage,13_detail_route,$(PB)/12_global_route.odb,$(PB)/13_detail_route.odb,$(PARTITION_MODE_SDC)))
+$(eval $(call partition_stage,14_eco,$(PB)/13_detail_route.odb,$(PB)/14_eco.odb,$(PARTITION_MODE_SDC)))
+$(eval $(call partition_stage,15_final,$(PB)/14_eco.odb,$(PB)/final/$(PARTITION_TOP).def,$(PARTITION_MODE_SDC)))
 $(eval $(call partition_stage,equivalence_netlist,$(PB)/9_place.odb,$(PB)/9_place_equivalence.v))
 
 $(PB)/scan_chains.txt: $(PB)/8_scan_stitch.odb ;
 $(PB)/9_place.def: $(PB)/9_place.odb ;
+$(PB)/11_cts_repair.def: $(PB)/11_cts_repair.odb ;
+$(PB)/final/$(PARTITION_TOP).odb $(PB)/final/$(PARTITION_TOP).spef: $(PB)/final/$(PARTITION_TOP).def ;
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the kit cells take their own layout.
+# The RAMs have none in the kit and stay empty.
+PARTITION_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PARTITION_CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
+PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
+
+$(PB)/final/gds.md5: $(PB)/final/$(PARTITION_TOP).def FORCE
+	$(call stamp,$< flow/partition/stream_gds.py,$(KLAYOUT_VERSION))
+
+$(PB)/final/$(PARTITION_TOP).gds: $(PB)/final/gds.md5
+	klayout -zz -r flow/partition/stream_gds.py -rd design=$(PB)/final/$(PARTITION_TOP).def -rd out=$@ \
+	  -rd top=$(PARTITION_TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PARTITION_LEF)" \
+	  -rd gds="$(PARTITION_CELL_GDS)" -rd empty='fake(ram7|regfile)_.*' > $(PB)/final/gds.log 2>&1 \
+	  || { tail -20 $(PB)/final/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The LEF abstract and one Liberty view a corner, each corner in a session of its own.
+$(PB)/views/lef.md5: $(PB)/final/$(PARTITION_TOP).odb FORCE
+	$(call stamp,$< flow/partition/view_lef.tcl $(PARTITION_SCRIPTS),$(LAYOUT_VERSION))
+
+$(PB)/views/$(PARTITION_TOP).lef: $(PB)/views/lef.md5
+	$(call layout,flow/partition/view_lef.tcl,$(PB)/views/lef.log)
+
+.PRECIOUS: $(PB)/views/%.md5
+$(PB)/views/%.md5: $(PB)/final/$(PARTITION_TOP).odb $(PB)/final/$(PARTITION_TOP).spef FORCE
+	$(call stamp,$(PB)/final/$(PARTITION_TOP).odb $(PB)/final/$(PARTITION_TOP).spef \
+	  flow/partition/view_liberty.tcl $(PARTITION_SCRIPTS) $(PARTITION_SDC),$(LAYOUT_VERSION))
+
+$(PB)/views/$(PARTITION_TOP)_%.lib: $(PB)/views/%.md5
+	VIEW_CORNER=$* $(call layout,flow/partition/view_liberty.tcl,$(PB)/views/$*.log)
+
+# RAM VIEWS FOR SIGN-OFF
+# The RAMs' power is taken from the specification's figures for each instance, so sign-off reads
+# copies of their Liberty views without power groups.
+.PRECIOUS: $(PB)/ram/%.md5
+$(PB)/ram/%.md5: FORCE
+	$(call stamp,$(PLATFORM_DIR)/lib/NLDM/$*.lib flow/partition/ram_timing_view.py,)
+
+$(PB)/ram/%.lib: $(PB)/ram/%.md5
+	python3 flow/partition/ram_timing_view.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+# PICTURE
+$(PB)/final/picture.md5: $(PB)/final/$(PARTITION_TOP).def FORCE
+	$(call stamp,$< flow/partition/picture.tcl flow/partition/settings.tcl,$(PICTURE_VERSION))
+
+$(PB)/final/$(PARTITION_TOP).png: $(PB)/final/picture.md5
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/partition/picture.tcl > $(PB)/final/picture.log 2>&1 \
+	  || { tail -20 $(PB)/final/picture.log; exit 1; }
 
 # TARGETS
-.PHONY: synth floorplan macros pins taps grid scan-swap place scan-stitch partition
+.PHONY: synth floorplan macros pins taps grid scan-swap place scan-stitch cts route final views picture partition
 synth: $(PB)/synth/synth.v
 floorplan: $(PB)/1_floorplan.odb
 macros: $(PB)/2_macros.odb
@@ -96,13 +158,19 @@ scan-swap: $(PB)/6_scan_swap.odb
 scan-stitch: $(PB)/8_scan_stitch.odb
 place: $(PB)/9_place.odb $(PB)/9_place_timing.rpt
 	@sed -n '1,5p' $(PB)/9_place_timing.rpt
-partition: place
+cts: $(PB)/11_cts_repair.odb
+route: $(PB)/13_detail_route.odb
+final: $(PB)/final/$(PARTITION_TOP).def $(PB)/final/$(PARTITION_TOP).gds \
+  $(foreach master,fakeram7_64x256 fakeregfile_64x64,$(PB)/ram/$(master).lib)
+views: $(PB)/views/$(PARTITION_TOP).lef $(foreach corner,ss tt ff,$(PB)/views/$(PARTITION_TOP)_$(corner).lib)
+picture: $(PB)/final/$(PARTITION_TOP).png
+partition: final views picture
 
 # CHECKS
-# The floorplan check runs on the placed DEF and on a bad case, which must fail on its queue RAM's
-# orientation and its misplaced pins.
+# The floorplan check runs on the DEF after hold repair, from which the outline is sized, and on a bad
+# case, which must fail on its queue RAM's orientation and its misplaced pins.
 .PHONY: ci-partition check-partition check-floorplan check-floorplan-bad
-check-floorplan: $(PB)/9_place.def
+check-floorplan: $(PB)/11_cts_repair.def
 	python3 scripts/check_floorplan.py $< --settings flow/partition/settings.tcl --lef $(PLATFORM_DIR)/lef
 
 check-floorplan-bad:
@@ -120,6 +188,11 @@ check-partition: $(PB)/9_place.odb
 	@tail -1 $(PB)/check.log
 
 ci-partition: place check-partition check-floorplan check-floorplan-bad
+
+# SIGN-OFF
+.PHONY: signoff-partition
+signoff-partition: partition
+	signoff run signoff/mcx_partition.toml
 
 # EQUIVALENCE
 # The placed, stitched netlist against the RTL.

@@ -5,15 +5,15 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach master $ram_masters { read_lef $platform/lef/$master.lef }
-foreach lib $slow_libs { read_liberty $lib }
-foreach master $ram_masters { read_liberty $platform/lib/NLDM/$master.lib }
+foreach lib $libs(SS) { read_liberty $lib }
 read_verilog $build/synth/synth.v
 link_design $top
 
 # OUTLINE
-# The core is sized from the synthesized cells and the RAMs at the planned utilization. Flops are
-# counted at the size of their scan twin, since they are swapped before placement. Taps, repair
-# buffers and the clock tree come on top of this until the outline is sized from the placed design.
+# The core is sized at the planned utilization from the area that the design takes once its hold is
+# repaired: cells, clock tree, repair and hold buffers, taps and RAMs. That figure comes from the
+# last layout and stands in the settings. The synthesized cells are counted for comparison, flops
+# at the size of their scan twin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
-set core_area [expr {$cell_area / ($core_utilization / 100.0)}]
+set core_area [expr {$repaired_area / ($core_utilization / 100.0)}]
 
 # The die has the planned aspect a and the core stands the margin m inside it on every side, so the
 # core height h solves a h^2 + 2m (a - 1) h = core area. The die height is then rounded to whole rows.
@@ -39,8 +39,8 @@ set die_width [expr {$aspect_ratio * $die_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
-puts [format "outline %.3f x %.3f um, cells and RAMs %.1f um2, planned core %.1f um2" \
-  $die_width $die_height $cell_area $core_area]
+puts [format "outline %.3f x %.3f um, synthesized cells and RAMs %.1f um2, after hold repair %.1f um2, planned core %.1f um2" \
+  $die_width $die_height $cell_area $repaired_area $core_area]
 
 # TRACKS
 source $platform/openRoad/make_tracks.tcl

@@ -32,8 +32,10 @@ set overlay_y [expr {$core_bottom + ceil(($overlay_y - $core_bottom) / 0.27) * 0
 if {$overlay_y + $overlay_height > $die_top - $core_margin} {
   error "the overlay RAM does not fit between the spine band and the outer edge"
 }
+# place_macro moves each RAM by up to one M4 pitch off the row so that its pins, all on M4 at the
+# west or east edge, lie on the M4 tracks. The router finds no access to pins between tracks.
 place_macro -macro_name [$overlay getName] -location [list $overlay_x $overlay_y] \
-  -orientation $overlay_orientation -exact
+  -orientation $overlay_orientation
 
 # QUEUE RAMS
 # Three per egress port, found by master and by the port index in their names, and kept in name
@@ -73,7 +75,7 @@ foreach queue $queues {
     set x [expr {$x + $queue_width + $channel}]
   }
   place_macro -macro_name $name -location [list [on_grid $x $core_left 0.054] $queue_y] \
-    -orientation [lindex $queue_orientations [expr {$slot % 2}]] -exact
+    -orientation [lindex $queue_orientations [expr {$slot % 2}]]
   puts [format "port %d %-50s %6.3f %6.3f %s" $port $name [on_grid $x $core_left 0.054] $queue_y \
     [lindex $queue_orientations [expr {$slot % 2}]]]
   incr position

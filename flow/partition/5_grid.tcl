@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M5 and M6 straps at 5.4 um, the M6 pairs across the spine band too. The M6 straps are the
-# partition's supply pins, where the top joins from M7.
+# M5 straps at 2.7 um and M6 straps at 5.4 um, the M6 pairs across the spine band too. The M6
+# straps are the partition's supply pins, where the top joins from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -23,10 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # RAM GRID
 # The RAMs' supply pins are M4 bars across the macro. A queue RAM is only 8.4 um wide, so the core
-# straps can miss its bars; each RAM gets M5 straps of its own at half the pitch.
+# straps can miss its bars; each RAM gets M5 straps of its own.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_masters -halo {0 0 0 0}
 add_pdn_stripe -grid rams -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-  -pitch [expr {$m5_strap_pitch / 2}] -offset $ram_strap_offset
+  -pitch $ram_strap_pitch -offset $ram_strap_offset
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 

@@ -27,6 +27,8 @@ if {$text ne ""} { lappend failures "timing setup: $text" }
 
 # MACROS
 set core [$block getCoreArea]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -37,8 +39,17 @@ foreach inst [$block getInsts] {
       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name is outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % 54 || ([$box yMin] - [$core yMin]) % 270} {
-    lappend failures "macro $name is off the placement grid"
+  if {([$box xMin] - [$core xMin]) % 54} {
+    lappend failures "macro $name is off the site grid"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($centre - $m4_origin) % $m4_step} {
+      lappend failures "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+    }
+    break
   }
   set allowed [expr {[[$inst getMaster] getName] eq $ram_queue_master ? $queue_orientations : $overlay_orientation}]
   if {[$inst getOrient] ni $allowed} { lappend failures "macro $name is [$inst getOrient], not $allowed" }

@@ -6,23 +6,32 @@ set site asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
 set ram_masters {fakeram7_64x256 fakeregfile_64x64}
-set threads 4
+set threads 8
 
-# SLOW CORNER
-set slow_libs {}
-foreach flavour {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+# CORNERS
+# Cell libraries of each corner in every flavour. The RAMs have one typical view, which every corner reads.
+foreach corner {SS TT FF} {
+  set libs($corner) {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+      lappend libs($corner) $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release.lib.gz
+    }
+    lappend libs($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
-  lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_*.lib]
+  foreach master $ram_masters {
+    lappend libs($corner) $platform/lib/NLDM/$master.lib
+  }
 }
 
 # CONSTRAINTS
 set sdc_body constraints/mcx_partition.sdc
 set sdc_scan constraints/mcx_partition_scan.sdc
+set mode_sdc(func) {constraints/mcx_partition_func.sdc constraints/mcx_partition_scan.sdc}
+set mode_sdc(shift) {constraints/mcx_partition_shift.sdc constraints/mcx_partition_scan.sdc}
 
 # FLOORPLAN
 set core_utilization 54
+set repaired_area 8606.2  ;# um2 of cells, taps and RAMs after hold repair, run partition-01
 set aspect_ratio 2.0
 set core_margin 0.54
 set band_height 33.0
@@ -56,12 +65,13 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7  ;# at 5.4 the clock buffers between the queue RAMs dropped 0.72%, run partition-05
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.5
+set ram_strap_pitch 2.7
 set ram_strap_offset 1.0
 
 # SCAN
@@ -73,3 +83,20 @@ set density_margin 0.15
 set min_routing_layer M2
 set max_routing_layer M6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* *DFF* *DHL* *DLL*}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 25
+
+# TIMING REPAIR
+set setup_margin 20
+set hold_margin 15
+
+# ROUTING
+set min_clock_layer M4
+set routing_adjustment 0.25
+set decap_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# ECO
+set routed_hold_margin 10

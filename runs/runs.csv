@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_or_note
+partition-01-cts-outline,partition,cts,0.0081,0,0.0150,,,4127,first tree and hold repair at 58.4% utilization; outline resized from 8606.2 um2 after hold repair
+partition-02-ram-pin-access,partition,route,0.0349,0,0.0063,0,0,4239,detailed route stopped on 2809 RAM pins off the M4 tracks; RAMs placed on track
+partition-03-port-buffers,partition,signoff slice,0.0510,0,0.0051,0,0,4239,slack and clocks pass; electrical failed on 10 ports without a buffer
+partition-04-first-signoff,partition,signoff,0.0666,0,0.0114,0,0,4240,FAIL: structure; crossings; ir 0.718%; record
+partition-05-ir-grid,partition,signoff slice,0.0429,0,0.0128,0,0,4232,RAM power from the specification alone; M5 straps at 2.7 um; ir 0.419%
+partition-06-signoff-open,partition,signoff,0.0429,0,0.0128,0,0,4232,OPEN: crossings reset/rst_n pending an RTL change to the reset synchronizer
