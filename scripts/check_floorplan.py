@@ -257,7 +257,17 @@ def check_chains(design, masters, count):
         scan_in = "scan_in[%d]" % chain
         scan_out = "scan_out[%d]" % chain
         net = by_pin.get(("PIN", scan_in))
-        loads = [c for c in design["nets"].get(net, []) if c[1] == "SI"] if net else []
+        loads = []
+        for _ in range(32):
+            if net is None:
+                break
+            loads = [c for c in design["nets"].get(net, []) if c[1] == "SI"]
+            buffers = [c for c in design["nets"].get(net, [])
+                       if c[0] != "PIN" and c[1] == "A"
+                       and design["components"][c[0]]["master"].startswith(("BUF", "INV", "HB"))]
+            if loads or len(buffers) != 1:
+                break
+            net = by_pin.get((buffers[0][0], "Y"))
         if not loads:
             failures.append("chain %d: %s reaches no scan input" % (chain, scan_in))
         net = by_pin.get(("PIN", scan_out))
