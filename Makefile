@@ -6,6 +6,18 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
+include flow/checks.mk
 
 .PHONY: all
 all: partition
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# PROTOCOL MODELS
+# Outside CI: each model runs up to five minutes.
+.PHONY: model
+model:
+	model/run.sh

@@ -1,5 +1,5 @@
 name,figure,value
-mcx_partition,bench_collisions,318
+mcx_partition,bench_collisions,321
 mcx_partition,bench_copy_rate,32
 mcx_partition,bench_crossing_aborted,6
 mcx_partition,bench_crossing_stopped,1
@@ -8,18 +8,18 @@ mcx_partition,bench_cycles,600
 mcx_partition,bench_header_rate,1
 mcx_partition,bench_latency_edges,11
 mcx_partition,bench_optional_headers,156
-mcx_partition,bench_reissued,24
-mcx_partition,bench_strays,1290
-mcx_partition,cell_area_um2,4232.08
+mcx_partition,bench_reissued,32
+mcx_partition,bench_strays,1393
+mcx_partition,cell_area_um2,4279.48
 mcx_partition,core_area_um2,15973.8
 mcx_partition,die_area_um2,16264.9
-mcx_partition,excepted_endpoints,14688
+mcx_partition,excepted_endpoints,11810
 mcx_partition,exceptions,11
-mcx_partition,hold_slack_ns,0.012806
+mcx_partition,hold_slack_ns,0.009789
 mcx_partition,max_delays_ns,11
 mcx_partition,period_ns,1
-mcx_partition,power_mw,33.3673
-mcx_partition,setup_slack_ns,0.042873
-mcx_partition,synth_cells,19036
+mcx_partition,power_mw,33.6781
+mcx_partition,setup_slack_ns,0.067339
+mcx_partition,synth_cells,19464
 mcx_partition,timed_endpoints,29505
-mcx_partition,wire_length_um,195439
+mcx_partition,wire_length_um,195959
