@@ -96,7 +96,7 @@ Input FIFO (P0)
    Six entries. It takes every header that arrives, since the top only stops launching after the round trip. It is the only stall point: P1 to P5 never stall. It pops when P1 is free, that is, when configuration does not own the overlay RAM in that cycle and, with ``LANES`` below 4, the head's last pass is issued.
 
 Overlay RAM (P1, P2)
-   One ``fakeram7_64x256`` word per group, laid out as in the interface document. Configuration reads and writes whole words through a 256-bit staging register, since the RAM has no write mask. A configuration access takes the RAM for one cycle and has priority over a new header at the FIFO head, but not over the later passes of a header when ``LANES`` is below 4, so every pass of a header reads the same word. Sequence-only headers do not read the RAM, because the overlay words are undefined after reset. P2 registers the word and checks each port's 64-bit parity. A port whose field fails is handled as a non-member and counted.
+   One ``fakeram7_64x256`` word per group, laid out as in the interface document. Configuration reads and writes whole words through a 256-bit staging register, since the RAM has no write mask. A configuration access takes the RAM for one cycle and has priority over a new header at the FIFO head, a sequence-only header included, but not over the later passes of a header when ``LANES`` is below 4, so every pass of a header reads the same word. Sequence-only headers do not read the RAM, because the overlay words are undefined after reset. P2 registers the word and checks each port's 64-bit parity. A port whose field fails is handled as a non-member and counted.
 
 Lanes (P3)
    ``LANES`` copies of the rewrite: the address bits at and above the overlay size come from the base, lower bits are kept, and the requester ID is replaced. With four lanes each port has its own lane. With fewer, the members of a header are served in port order over ``ceil(members / LANES)`` passes, each pass reading the RAM again. The FIFO head then needs the member bits before P1, so a flop copy of them (64 groups x 4 bits, written with the overlay word) is kept in that case only. Non-member entries advance, and the active bit is set, on the header's last pass.
@@ -105,7 +105,7 @@ Ordering (P4)
    For each port a table of 32 entries, one per ingress port, each a valid bit and a 10-bit sequence. The rule is given in the interface document. The table entry, the comparison and the write back form a loop of one cycle, so that back-to-back copies from one ingress port see each other's update. An accepted copy writes its entry and advances the queue tail in the same cycle.
 
 Queues (P5)
-   Per port 64 entries in three ``fakeregfile_64x64`` RAMs side by side, 192 bits. Each RAM word holds 63 bits of the copy and an even parity bit in bit 63: bits 62:0 of the copy in the first RAM, 125:63 in the second, and 143:126 in the third, whose unused bits carry the BIST pattern. The read pointer reads only entries written on an earlier edge. Reads have one cycle of latency into a two-entry output skid, so ``eg_valid`` and ``eg_data`` come from flops and the port sustains one copy per cycle. A queued copy that fails parity on read is counted and still delivered.
+   Per port 64 entries in three ``fakeregfile_64x64`` RAMs side by side, 192 bits. Each RAM word holds 63 bits of the copy and an even parity bit in bit 63: bits 62:0 of the copy in the first RAM, 125:63 in the second, and 143:126 in the third, whose unused bits carry the BIST pattern. The read pointer reads only entries written on an earlier edge. Reads have one cycle of latency into a two-entry output skid, so ``eg_valid`` and ``eg_data`` come from flops and the port sustains one copy per cycle. A read is issued when the skid will have room after this edge's pop, so a read and a pop can share an edge. A queued copy that fails parity on read is counted and still delivered.
 
 Flow control
 ------------
@@ -113,7 +113,8 @@ Flow control
 A partition raises ``bc_hold``, a flop, when it cannot take every header that may still arrive. The round trip R counts the headers that can reach P0 after the ``bc_hold`` flop rises at edge h. The hold is registered at the spine (edge h+1) and in the top (edge h+2), and T2 sees it in the cycle before edge h+3. Headers written into the FIFO at edges h to h+3 were launched before that, so R = 4.
 
 * FIFO: 6 entries, so ``bc_hold`` is raised while the FIFO holds 2 or more (6 - R).
-* Queues: a header not yet counted in a queue can be in the FIFO (6), in P1 to P3 (3) or in flight (4). ``bc_hold`` is raised while any queue has fewer than 13 free entries.
+* Queues: a header not yet counted in a queue can be in P1 to P3 (3), or in the FIFO and in flight together (at most 6, since the FIFO threshold bounds them). The pipeline model passes with a threshold of 9 free entries and overflows a queue at 8. ``bc_hold`` is raised while any queue has fewer than 13 free entries, which leaves 4 entries of margin.
+* The top's registered copies of ``bc_hold`` reset to 1, so that no header is launched before a partition has left reset and lowered its own hold.
 * ``bc_hold`` is also high while the partition is in reset and whenever its BIST state is not idle.
 
 With ``LANES`` = 4 and ``eg_ready`` high, the FIFO holds at most one header and the queues at most a few copies, so neither threshold is reached and the block sustains one header per cycle in and up to 32 copies per cycle out.
@@ -153,6 +154,8 @@ Scan and clocks
 
 Every functional flop except the synchronizers' and the TAP's is a muxed scan flop. Each partition has 8 chains, stitched by location after a first placement and balanced. The two partitions of one phase are joined into 8 chains at the top, and the top has 4 chains of its own, 36 in all. Each level has a clock mux wrapper in which ``test_mode`` selects ``scan_clk`` over ``clk``. Clock gates carry a test enable driven by ``scan_en``. No chain ends on a synchronizer's first stage.
 
+The top's tree on ``clk`` reaches the partitions' clock pins and, through the clock mux, the top's own registers. A partition's registers see the clock about 310 ps after its pin at SS (the mean of its view's clock tree paths), so the tree is balanced on register arrivals: after the tree is built, each leaf whose registers arrive early, and each partition whose registers do, gets delay buffers ahead of its driver until all are within 15 ps of a common target. The top's clock gates are ICGx3, since a gated branch behind an ICGx1 arrived about 100 ps late and the tree could not even it out.
+
 The fabric clock and the scan clocks are asynchronous to each other, and ``tck`` to both. The four scan phases are a quarter period (2.5 ns) apart. Paths between different phases therefore have 2.5 ns of hold margin by construction, and only paths within one phase (the top's chain joints across the spine and the top's tree against a partition's tree) are hold-critical at FF.
 
 Resets
@@ -170,14 +173,14 @@ The partition is 2:1 at 54% utilization, sized from placed cell area after hold 
 * The overlay RAM stands in the middle of that row, about 5 um in, clear of the band. The lanes and ordering tables of each port sit between it and the port's queue RAMs.
 * Broadcast, configuration and ``done`` pins are clustered at the west end of the spine edge, nearest the top's head. Egress and release pins leave from the outer edge.
 
-The top has a head 24 um wide on its west edge (ingress, window match, slot masks, AHB-Lite, TAP, error logic). The partitions stand east of it in two rows of four, with 5 um channels between neighbours and a 10 um spine between the rows that holds T3, the return registers and repeaters. A 4 um band along the north and south edges holds the egress and release port buffers. Partitions route on M1 to M6, the top to M7, and M8 and M9 carry only power.
+The top has a head 24 um wide on its west edge (ingress, window match, slot masks, AHB-Lite, TAP, error logic). Its rows leave two rows free along the north and south edges, where the egress pins reach 0.384 um into the die on M5 and would block the rails' via stacks. The partitions stand east of it in two rows of four, with 5 um channels between neighbours and a 10 um spine between the rows that holds T3, the return registers and repeaters. A 4 um band along the north and south edges holds the egress and release port buffers. Partitions route on M1 to M6, the top to M7, and M8 and M9 carry only power.
 
 Power and IR drop
 -----------------
 
 The worst functional workload is back-to-back writes to a group with all 32 members, every queue written and read each cycle. The RAMs are taken at the requirement's figures per instance (64x256 at 3.5 mW, 64x64 at 2.0 mW at full rate, 0.2 mW idle), not from their Liberty. These figures rest on abstract models and are estimates.
 
-Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh, and M7 straps over the partitions drop onto their M6 pins. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
+Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh, and M7 straps (1.088 um every 10.8 um, one pair of VDD and VSS) over the partitions drop onto their M6 pins. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
 
 Timing budgets
 --------------
