@@ -1,0 +1,197 @@
+# OWN CHECKS
+# Each check runs on what the flows have built and rebuilds none of it, so a missing input fails it.
+# Each has a bad case that must fail.
+
+CHECKS := build/checks
+PARTITION_FINAL := $(PB)/final/$(PARTITION_TOP)
+TOP_FINAL := $(TB)/final/$(TOP_TOP)
+RAM_MODELS := rtl/models/fakeram7_64x256.sv rtl/models/fakeregfile_64x64.sv
+CELL_MODELS := $(CHECKS)/models/asap7_cells.v
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# SCAN SHIFT
+# The testbench holds test_mode and scan_en high, shifts zeros, ones and random data through every
+# chain on its own shift clock, and checks each cell and each scan_out on every cycle.
+SCAN_SHIFT := python3 scripts/scan_shift_sim.py --models $(CELL_MODELS) $(addprefix --models ,$(RAM_MODELS)) \
+  --set test_mode=1 --set scan_en=1 --set rst_n=1
+
+# $(call scan_files,FOLDER,NETLISTS): the file list of the testbench in FOLDER.
+define scan_files
+printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(2) tests/scan/scan_chain_checker.sv $(1)/scan_shift_tb.sv > $(1)/files.f
+endef
+
+SCAN_PARTITION := $(CHECKS)/scan_partition
+SCAN_TOP := $(CHECKS)/scan_top
+SCAN_BAD := $(CHECKS)/scan_bad
+
+.PHONY: scan-sim-partition scan-sim-top scan-sim-bad
+scan-sim-partition: $(CELL_MODELS)
+	$(SCAN_SHIFT) --chains $(PB)/scan_chains.txt --netlist $(PARTITION_FINAL).v --top $(PARTITION_TOP) \
+	  --clock scan_clk=0 --out $(SCAN_PARTITION)
+	$(call scan_files,$(SCAN_PARTITION),$(PARTITION_FINAL).v)
+	$(call simulate_netlist,$(SCAN_PARTITION)/files.f,scan_shift_tb,$(SCAN_PARTITION)/simulation.log)
+
+# The top describes its own chains 0 to 3. Chains 4+8j to 11+8j are the partition's chains through
+# partition j and then j+4, on phase j. Each phase runs at a period of its own, because in a run
+# without delays equal periods a quarter apart would let a chain pass on the wrong phase.
+scan-sim-top: $(CELL_MODELS)
+	$(SCAN_SHIFT) --chains $(TB)/scan_chains.txt --netlist $(TOP_FINAL).v --netlist $(PARTITION_FINAL).v \
+	  --top $(TOP_TOP) --block $(PARTITION_TOP)=$(PB)/scan_chains.txt \
+	  --joined 4:scan_clk0:$(PARTITION_TOP):u_partition0,u_partition4 \
+	  --joined 12:scan_clk1:$(PARTITION_TOP):u_partition1,u_partition5 \
+	  --joined 20:scan_clk2:$(PARTITION_TOP):u_partition2,u_partition6 \
+	  --joined 28:scan_clk3:$(PARTITION_TOP):u_partition3,u_partition7 \
+	  --clock scan_clk0=0:10 --clock scan_clk1=2.5:11 --clock scan_clk2=5:12 --clock scan_clk3=7.5:13 --out $(SCAN_TOP)
+	$(call scan_files,$(SCAN_TOP),$(TOP_FINAL).v $(PARTITION_FINAL).v)
+	$(call simulate_netlist,$(SCAN_TOP)/files.f,scan_shift_tb,$(SCAN_TOP)/simulation.log)
+
+# Two copies of the partition's description, one with cells 11 and 12 of chain 3 swapped and one with
+# chain 5 a cell short. Both must fail in simulation, each on its own chain.
+scan-sim-bad: $(CELL_MODELS)
+	mkdir -p $(SCAN_BAD)/swapped $(SCAN_BAD)/short
+	awk '/^chain 3 / { inside = 1; count = 0; print; next } /^chain / { inside = 0 } \
+	  inside && /^ / { count++; if (count == 11) { held = $$0; next } if (count == 12) { print; print held; next } } \
+	  { print }' $(PB)/scan_chains.txt > $(SCAN_BAD)/swapped/scan_chains.txt
+	awk '/^chain 5 / { $$4 = $$4 - 1 } { print }' $(PB)/scan_chains.txt > $(SCAN_BAD)/short/scan_chains.txt
+	for case in swapped short; do \
+	  $(SCAN_SHIFT) --chains $(SCAN_BAD)/$$case/scan_chains.txt --netlist $(PARTITION_FINAL).v \
+	    --top $(PARTITION_TOP) --clock scan_clk=0 --out $(SCAN_BAD)/$$case > $(SCAN_BAD)/$$case/generator.log; \
+	  $(call scan_files,$(SCAN_BAD)/$$case,$(PARTITION_FINAL).v); \
+	  if ( $(call simulate_netlist,$(SCAN_BAD)/$$case/files.f,scan_shift_tb,$(SCAN_BAD)/$$case/simulation.log) ) > /dev/null; \
+	    then echo "the $$case description passed"; false; fi; \
+	done
+	grep -q 'chain 3: cell 10 shows' $(SCAN_BAD)/swapped/simulation.log
+	grep -q 'chain 5: scan_out is' $(SCAN_BAD)/short/simulation.log
+	@echo "the swapped and the short chain descriptions fail as they should"
+
+# RESET
+# The final netlists of both levels run from X with rst_n and trst_n asserted for their minimum
+# length. Every control output must be 0 or 1 from the last edge of that length on.
+XCHECK := $(CHECKS)/xcheck
+XCHECK_TOP_FILES ?= $(TOP_FINAL).v $(PARTITION_FINAL).v
+TOP_DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/$(TOP_TOP).json)
+
+.PHONY: xcheck xcheck-top xcheck-partition xcheck-bad
+xcheck: xcheck-top xcheck-partition
+
+xcheck-top: $(CELL_MODELS)
+	mkdir -p $(XCHECK)/top
+	ls $(XCHECK_TOP_FILES) > /dev/null
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(XCHECK_TOP_FILES) tests/reset/top_reset_tb.sv > $(XCHECK)/top/files.f
+	$(call simulate_netlist,$(XCHECK)/top/files.f,top_reset_tb,$(XCHECK)/top/simulation.log)
+
+xcheck-partition: $(CELL_MODELS)
+	mkdir -p $(XCHECK)/partition
+	ls $(PARTITION_FINAL).v > /dev/null
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(PARTITION_FINAL).v tests/reset/partition_reset_tb.sv \
+	  > $(XCHECK)/partition/files.f
+	$(call simulate_netlist,$(XCHECK)/partition/files.f,partition_reset_tb,$(XCHECK)/partition/simulation.log)
+
+# The RTL with a copy of the register block whose interrupt output is left out of reset, which must
+# fail on irq.
+xcheck-bad: $(CELL_MODELS)
+	mkdir -p $(XCHECK)/bad
+	sed '/^ *irq <= 1.b0;$$/d' rtl/top/mcx_registers.sv > $(XCHECK)/bad/mcx_registers.sv
+	! cmp -s rtl/top/mcx_registers.sv $(XCHECK)/bad/mcx_registers.sv
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(patsubst rtl/top/mcx_registers.sv,$(XCHECK)/bad/mcx_registers.sv,$(TOP_DESIGN_FILES)) \
+	  tests/reset/top_reset_tb.sv > $(XCHECK)/bad/files.f
+	! ( $(call simulate,$(XCHECK)/bad/files.f,top_reset_tb,$(XCHECK)/bad/simulation.log) ) > /dev/null
+	grep -q 'irq is x' $(XCHECK)/bad/simulation.log
+	@echo "the un-reset interrupt fails as it should"
+
+# FLAT TIMING
+# Both levels' final netlists, the top linked over the partition's, with the top's parasitics and the
+# partition's for each instance. Each mode and corner is a session of its own.
+FLAT := $(CHECKS)/flat
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+flat-timing flat-timing-bad: export FLAT_TOP := $(TOP_TOP)
+flat-timing flat-timing-bad: export FLAT_BLOCK := $(PARTITION_TOP)
+flat-timing flat-timing-bad: export FLAT_TOP_NETLIST := $(TOP_FINAL).v
+flat-timing flat-timing-bad: export FLAT_TOP_SPEF := $(TOP_FINAL).spef
+flat-timing flat-timing-bad: export FLAT_BLOCK_NETLIST := $(PARTITION_FINAL).v
+flat-timing flat-timing-bad: export FLAT_BLOCK_SPEF := $(PARTITION_FINAL).spef
+flat-timing flat-timing-bad: export FLAT_BLOCK_COUNT := 8
+flat-timing flat-timing-bad: export FLAT_THREADS := $(CHECK_THREADS)
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	mkdir -p $(FLAT)
+	rm -f $(FLAT)/*.txt
+	failed=0; for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT) FLAT_SDC=constraints/$(TOP_TOP)_$$mode.sdc \
+	    $(call time_layout,scripts/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log) || failed=1; \
+	done; \
+	cat $(FLAT)/*.txt; \
+	test $$failed = 0
+
+# A copy of the top's constraints with the fabric clock at 400 ps, which setup at SS must fail, and a
+# copy of the top's parasitics cut after its first net, which must fail on the nets left bare.
+flat-timing-bad:
+	mkdir -p $(FLAT)/bad
+	sed 's/-name clk -period 1000 /-name clk -period 400 /' constraints/$(TOP_TOP).sdc > $(FLAT)/bad/$(TOP_TOP).sdc
+	! cmp -s constraints/$(TOP_TOP).sdc $(FLAT)/bad/$(TOP_TOP).sdc
+	sed 's#source constraints/$(TOP_TOP).sdc#source $(FLAT)/bad/$(TOP_TOP).sdc#' constraints/$(TOP_TOP)_func.sdc \
+	  > $(FLAT)/bad/$(TOP_TOP)_func.sdc
+	! ( FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(FLAT)/bad FLAT_SDC=$(FLAT)/bad/$(TOP_TOP)_func.sdc \
+	  $(call time_layout,scripts/flat_timing.tcl,$(FLAT)/bad/func_SS.log) ) > /dev/null
+	grep -E '^func SS setup +-[0-9]' $(FLAT)/bad/func_SS.txt
+	awk '/^\*D_NET/ { nets++ } nets < 2 { print }' $(TOP_FINAL).spef > $(FLAT)/bad/$(TOP_TOP).spef
+	! ( FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(FLAT)/bad FLAT_SDC=constraints/$(TOP_TOP)_func.sdc \
+	  FLAT_TOP_SPEF=$(FLAT)/bad/$(TOP_TOP).spef $(call time_layout,scripts/flat_timing.tcl,$(FLAT)/bad/func_FF.log) ) > /dev/null
+	grep -E '^func FF loaded drivers without parasitics +[1-9]' $(FLAT)/bad/func_FF.txt
+	@echo "the tightened fabric clock and the cut parasitics fail as they should"
+
+# TARGETS
+TARGET_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PB)/views/$(PARTITION_TOP).lef
+TARGET_CASE := tests/cases/targets_bad
+
+.PHONY: check-targets check-targets-bad
+check-targets:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_targets.py --partition-netlist $(PARTITION_FINAL).v --top-netlist $(TOP_FINAL).v \
+	  --partition-def $(PARTITION_FINAL).def --top-def $(TOP_FINAL).def $(addprefix --lef ,$(TARGET_LEF)) \
+	  $(addprefix --sdc ,$(wildcard constraints/*.sdc)) --signoff build/signoff > $(CHECKS)/targets.txt \
+	  || { cat $(CHECKS)/targets.txt; false; }
+	cat $(CHECKS)/targets.txt
+
+check-targets-bad:
+	mkdir -p $(CHECKS)
+	! python3 scripts/check_targets.py --partition-netlist $(TARGET_CASE)/partition.v --top-netlist $(TARGET_CASE)/top.v \
+	  --partition-def $(TARGET_CASE)/partition.def --top-def $(TARGET_CASE)/top.def --lef $(TARGET_CASE)/cells.lef \
+	  --sdc $(TARGET_CASE)/clock.sdc --signoff $(TARGET_CASE)/signoff > $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  slvt_partition ' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  partition_utilization ' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  partition_aspect ' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  partition_channels .*12.000 um' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  clock_slew ' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  ir_drop_func_VDD ' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  ir_drop_shift .*no shift-mode IR figure' $(CHECKS)/targets_bad.txt
+	grep -q '^FAIL  latency ' $(CHECKS)/targets_bad.txt
+	grep -q '^1 passed, 10 failed$$' $(CHECKS)/targets_bad.txt
+	@echo "the bad targets case fails as it should"
+
+# ALL
+# Every check runs even where one before it fails, and the bad cases follow.
+OWN_CHECKS := scan-sim-partition scan-sim-top xcheck flat-timing check-targets
+OWN_CHECKS_BAD := scan-sim-bad xcheck-bad flat-timing-bad check-targets-bad
+
+.PHONY: own-checks own-checks-bad
+own-checks:
+	failed=""; for target in $(OWN_CHECKS) $(OWN_CHECKS_BAD); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; fi
+	@echo "own checks passed"
+
+own-checks-bad:
+	failed=""; for target in $(OWN_CHECKS_BAD); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad cases that did not fail:$$failed"; false; fi
