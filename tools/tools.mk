@@ -93,3 +93,18 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+# OWN CHECKS
+# The project's own checks run on at most CHECK_THREADS threads, whatever THREADS the flow takes.
+CHECK_THREADS ?= 4
+
+# $(call simulate,FILES,TOP,LOG): a four-state run of the file list FILES from X, which fails on an
+# error, a failed assertion or $fatal. simulate_netlist runs a netlist on the kit's cell models with
+# their timing blocks left out.
+simulate = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) > $(3) 2>&1 \
+  && tail -1 $(3) || { tail -20 $(3); false; }
+simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) > $(3) 2>&1 \
+  && tail -1 $(3) || { tail -20 $(3); false; }
+
+# $(call time_layout,SCRIPT,LOG): a timing session of place and route on a script of the project.
+time_layout = laypnr -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
