@@ -59,6 +59,13 @@ module mcx_window
   logic        limit_open_q;
   logic [5:0]  shift_q;
   logic        active_q;
+  logic [63:0] base_bytes;
+  logic [63:0] base_shifted;
+  logic [61:0] low_mask;
+  logic [GROUP_W-1:0] group_mask;
+  logic [GROUP_W-1:0] base_group_q;
+  logic [61:0] low_mask_q;
+  logic [GROUP_W-1:0] group_mask_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,6 +83,14 @@ module mcx_window
     .carry_out (limit_sum[62])
   );
 
+  // The group is (address - base) >> n in bytes. It is split as (address >> n) - (base >> n), less a
+  // borrow when the address's bits below n are under the base's, so that no full-width sum lies
+  // ahead of the shifter. Above n = 58 fewer than six bits are left, and the mask keeps the rest 0.
+  assign base_bytes = {window_base, 2'b00};
+  assign base_shifted = base_bytes >> index_position;
+  assign low_mask = index_position < 6'd2 ? 62'd0 : ~(62'h3FFF_FFFF_FFFF_FFFF << (index_position - 6'd2));
+  assign group_mask = index_position > 6'd58 ? ~(GROUP_W'('1) << (7'd64 - 7'(index_position))) : GROUP_W'('1);
+
   clock_gate u_gate_bound (
     .clk         (clk),
     .enable      (bound_load),
@@ -89,12 +104,19 @@ module mcx_window
     limit_open_q <= span_large_q | limit_sum[62];
     shift_q <= index_position;
     active_q <= window_enable & (group_count != 7'd0);
+    base_group_q <= base_shifted[GROUP_W-1:0];
+    low_mask_q <= low_mask;
+    group_mask_q <= group_mask;
   end
 
   // MATCH
   logic [61:0]        address;
   logic [61:0]        offset;
-  logic [63:0]        offset_bytes;
+  logic [63:0]        address_shifted;
+  logic               low_borrow_n;
+  logic [61:0]        low_difference;
+  logic [GROUP_W-1:0] group_borrow;
+  logic [GROUP_W-1:0] group_exact;
   logic               above_base;
   logic               below_limit;
   logic [61:0]        limit_difference;
@@ -120,10 +142,20 @@ module mcx_window
     .carry_out (limit_borrow_n)
   );
 
+  mcx_adder #(.WIDTH(62)) u_low_compare (
+    .a         (address & low_mask_q),
+    .b         (~(base_q & low_mask_q)),
+    .carry_in  (1'b1),
+    .sum       (low_difference),
+    .carry_out (low_borrow_n)
+  );
+
   assign below_limit = limit_open_q | ~limit_borrow_n;
   assign in_window = active_q & above_base & below_limit;
-  assign offset_bytes = {offset, 2'b00};
-  assign group = GROUP_W'(offset_bytes >> shift_q);
+  assign address_shifted = {address, 2'b00} >> shift_q;
+  assign group_exact = address_shifted[GROUP_W-1:0] - base_group_q;
+  assign group_borrow = group_exact - GROUP_W'(1);
+  assign group = (low_borrow_n ? group_exact : group_borrow) & group_mask_q;
 
   // T1 REGISTER
   always_ff @(posedge clk) begin

@@ -54,7 +54,8 @@ module top_window_tb;
     b = {64'd0, window_base, 2'b00};
     q = (a - b) >> index_position;
     in_window = window_enable && (group_count != 0) && (a >= b) && (q < 128'(group_count));
-    group = q[5:0];
+    // Outside the window the group is that of the 64-bit difference, which wraps below the base.
+    group = 6'((64'(a) - 64'(b)) >> index_position);
   endfunction
 
   function automatic logic [63:0] random64();
@@ -70,7 +71,7 @@ module top_window_tb;
     head_hdr = {66'd0, address};
     @(posedge clk);
     #1;
-    if (t1_valid !== 1'b1 || t1_in_window !== want_in || (want_in && t1_group !== want_group)) begin
+    if (t1_valid !== 1'b1 || t1_in_window !== want_in || t1_group !== want_group) begin
       failed++;
       if (failed < 10) begin
         $display("FAIL base=%h n=%0d c=%0d A=%h: in=%b group=%0d, want in=%b group=%0d",
