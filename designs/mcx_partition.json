@@ -72,7 +72,9 @@
       "+test=config",
       "+test=bist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=window",
+      "+test=shift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,7 @@ package mcx_egress_pkg;
     int release_delay_min;
     int release_delay_max;
     int stray_percent;                 // chance per idle port cycle of a stray or repeated return
+    bit returns_held [PORTS];          // the link layer keeps its copies until this clears
     bit stale_during_reset;            // returns of dropped copies while rst_n is low
     bit stale_after_reset;             // the same returns after the reset, judged as strays
 
@@ -50,6 +51,7 @@ package mcx_egress_pkg;
         last_released[p] = -1;
         rise_edge[p] = -1;
         last_copy[p] = '0;
+        returns_held[p] = 0;
       end
       burst_percent = 0;
       burst_max = 0;
@@ -68,6 +70,10 @@ package mcx_egress_pkg;
 
     function void set_ready(int percent);
       for (int p = 0; p < PORTS; p++) ready_percent[p] = percent;
+    endfunction
+
+    function void hold_returns(logic [PORTS-1:0] ports);
+      for (int p = 0; p < PORTS; p++) returns_held[p] = ports[p];
     endfunction
 
     // Held copies are lost with rst_n. Their slots are kept aside for the stale-return cases.
@@ -142,6 +148,7 @@ package mcx_egress_pkg;
       for (int p = 0; p < PORTS; p++) begin
         int chosen;
         chosen = -1;
+        if (returns_held[p]) continue;
         for (int k = 0; k < pending[p].size(); k++) begin
           if (pending[p][k].due_edge <= next_edge) begin
             chosen = k;

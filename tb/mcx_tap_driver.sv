@@ -51,18 +51,30 @@ module mcx_tap_driver (
     trst_n = 1'b1;
   endtask
 
-  // From Run-Test/Idle through a scan back to Run-Test/Idle.
+  // From Run-Test/Idle through a scan back to Run-Test/Idle. A paused scan goes from Capture
+  // through Exit1, Pause and Exit2 into Shift, and from the last shift through Pause and Exit2
+  // into Update.
   task automatic scan(input bit instruction, input logic [63:0] data_in, input int length,
-                      output logic [63:0] data_out);
+                      output logic [63:0] data_out, input bit paused = 0);
     logic bit_out;
     data_out = '0;
     move(1'b1);
     if (instruction) move(1'b1);
     move(1'b0);
+    if (paused) begin
+      move(1'b1);
+      move(1'b0);
+      move(1'b0);
+      move(1'b1);
+    end
     move(1'b0);
     for (int i = 0; i < length; i++) begin
       clock_bit(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+    end
+    if (paused) begin
+      move(1'b0);
+      move(1'b1);
     end
     move(1'b1);
     @(negedge tck);
@@ -74,14 +86,15 @@ module mcx_tap_driver (
     @(posedge tck);
   endtask
 
-  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
+  task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured, input bit paused = 0);
     logic [63:0] data_out;
-    scan(1'b1, {60'b0, instruction}, 4, data_out);
+    scan(1'b1, {60'b0, instruction}, 4, data_out, paused);
     captured = data_out[3:0];
   endtask
 
-  task automatic shift_dr(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
-    scan(1'b0, data_in, length, data_out);
+  task automatic shift_dr(input logic [63:0] data_in, input int length, output logic [63:0] data_out,
+                          input bit paused = 0);
+    scan(1'b0, data_in, length, data_out, paused);
   endtask
 
   // Length of the selected data register, up to limit: a known pattern comes out after it.
@@ -90,7 +103,7 @@ module mcx_tap_driver (
     logic [63:0] data_out;
     int          shifted;
     pattern = 64'hC3A5_5A3C_9669_0FF1;
-    shifted = limit + 8;
+    shifted = limit + 4;
     pattern[shifted - 1] = 1'b0;           // a 1 left in BIST_START would request a run
     shift_dr(pattern, shifted, data_out);
     length = -1;

@@ -141,6 +141,9 @@ module mcx_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The shift phases follow each other a quarter period apart, phase 0 first.
+  localparam realtime SHIFT_PERIOD = 10ns;
+
   initial begin
     scan_clk0 = 1'b0;
     scan_clk1 = 1'b0;
@@ -148,21 +151,46 @@ module mcx_tb;
     scan_clk3 = 1'b0;
     wait (scan_clocks_on);
     fork
-      forever #5 scan_clk0 = ~scan_clk0;
+      forever #(SHIFT_PERIOD / 2) scan_clk0 = ~scan_clk0;
       begin
-        #2.5;
-        forever #5 scan_clk1 = ~scan_clk1;
+        #(SHIFT_PERIOD / 4);
+        forever #(SHIFT_PERIOD / 2) scan_clk1 = ~scan_clk1;
       end
       begin
-        #5;
-        forever #5 scan_clk2 = ~scan_clk2;
+        #(SHIFT_PERIOD / 2);
+        forever #(SHIFT_PERIOD / 2) scan_clk2 = ~scan_clk2;
       end
       begin
-        #7.5;
-        forever #5 scan_clk3 = ~scan_clk3;
+        #(3 * SHIFT_PERIOD / 4);
+        forever #(SHIFT_PERIOD / 2) scan_clk3 = ~scan_clk3;
       end
     join_none
   end
+
+  // SHIFT DATA
+  // Chains 0 to 3 shift on phase 0 and chains 4+8j to 11+8j on phase j. Each chain's input takes
+  // fresh data 1 ns after every rising edge of its phase.
+  bit shift_data_on;
+
+  function automatic logic [35:0] phase_chains(int phase);
+    logic [35:0] chains;
+    for (int chain = 0; chain < 36; chain++) chains[chain] = (chain < 4) ? (phase == 0) : ((chain - 4) / 8 == phase);
+    return chains;
+  endfunction
+
+  task automatic shift_data(int phase);
+    logic [63:0] fresh;
+    logic [35:0] chains;
+    #1ns;
+    fresh = bench_random::next64();
+    chains = phase_chains(phase);
+    scan_in = (scan_in & ~chains) | (fresh[35:0] & chains);
+  endtask
+
+  always @(posedge scan_clk0) if (shift_data_on) shift_data(0);
+  always @(posedge scan_clk1) if (shift_data_on) shift_data(1);
+  always @(posedge scan_clk2) if (shift_data_on) shift_data(2);
+  always @(posedge scan_clk3) if (shift_data_on) shift_data(3);
 
   always @(posedge clk) edge_count++;
 
@@ -439,6 +467,7 @@ module mcx_tb;
   task automatic drain(string where);
     ingress.stop();
     for (int p = 0; p < PORTS; p++) egress.stalled[p] = 0;
+    egress.hold_returns('0);
     egress.set_ready(100);
     egress.burst_percent = 0;
     egress.stray_percent = 0;
@@ -542,6 +571,7 @@ module mcx_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    shift_data_on = 0;
     started = 0;
     scan_clocks_on = 0;
     edge_count = 0;
@@ -583,6 +613,8 @@ module mcx_tb;
       "bist": test_bist();
       "resets": test_resets();
       "crossing": test_crossing();
+      "window": test_window();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

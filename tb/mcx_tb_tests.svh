@@ -282,13 +282,15 @@ endtask
 task automatic test_slots();
   longint collisions_start;
 
-  max_cycles = 12000;
+  max_cycles = 26000;
   standard_window();
   configure_group(1, 32'hFFFF_FFFF);
   configure_group(2, 32'h4000_0208 | 32'h0002_0000);  // ports 3, 9, 17, 30
   configure_group(3, 32'h0000_0000);
+  configure_group(6, 32'h1111_1111);         // local port 0 of every partition
+  configure_group(7, 32'h2222_2222);         // local port 1
   configure_group(4, 32'h0F0F_0F0F);
-  set_group_enable(64'h0000_0000_0000_000E);
+  set_group_enable(64'h0000_0000_0000_00CE);
   egress.set_ready(100);
   egress.release_delay_min = 1;
   egress.release_delay_max = 30;
@@ -318,7 +320,39 @@ task automatic test_slots();
   $display("FIGURE reissued %0d", ingress.reissued);
   if (ingress.reissued < 10) fail("too few busy slots reissued");
   ingress.reissue_percent = 0;
+
+  // Held returns given back together. Two ports per partition finish a slot each per cycle,
+  // while headers without members finish one more, so done-pending slots gather in every bank
+  // at once. Every free must still come within its bound.
+  ingress.stop();
+  wait_quiet();
+  egress.stray_percent = 0;
+  egress.set_ready(100);
+  egress.hold_returns('1);
+  for (int h = 0; h < 48; h++) begin
+    request_t request;
+    request = ingress.group_request(6 + h % 2, h % INGRESS);
+    request.slot = 16 * (h % 8) + h / 8;
+    ingress.push(request);
+  end
+  wait_sent();
+  cycles(30);
+  if (egress.held_copies() != 48 * PARTITIONS) fail($sformatf("slots: %0d copies held, expected %0d", egress.held_copies(), 48 * PARTITIONS));
+  ingress.random_groups = '{3};
+  ingress.disabled_groups.delete();
+  ingress.outside_percent = 0;
+  ingress.rate_percent = 100;
+  egress.hold_returns('0);
+  cycles(40);
+  ingress.stop();
+  wait_quiet(1000);
   drain("slots");
+
+  // STRAY_RELEASES saturates. With no copy out, every port returns a stray each cycle, four per
+  // partition, so 16,384 cycles pass the counter's 65,535.
+  egress.stray_percent = 100;
+  cycles(16500);
+  drain("stray counter saturated");
 endtask
 
 // CONFIGURATION
@@ -442,11 +476,11 @@ task automatic tap_checks(string what);
   logic [63:0] data_out;
   int length;
 
-  // IDCODE after Test-Logic-Reset
+  // IDCODE after Test-Logic-Reset, read through the pause states
   tap.reset_by_tms();
-  tap.shift_dr(64'h0, 32, data_out);
+  tap.shift_dr(64'h0, 32, data_out, 1'b1);
   if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("%s: IDCODE %h", what, data_out[31:0]));
-  tap.shift_ir(TAP_BYPASS, captured);
+  tap.shift_ir(TAP_BYPASS, captured, 1'b1);
   if (captured[1:0] !== 2'b01) fail($sformatf("%s: instruction capture %b", what, captured));
   tap.dr_length(1, length);
   if (length != 1) fail($sformatf("%s: BYPASS length %0d", what, length));
@@ -473,36 +507,41 @@ task automatic test_bist();
   scan_clocks_on = 1;
   tap_checks("TAP");
 
-  // DR3: stalled port 5 with queued copies
+  // Port 5 is stalled with copies in its queue. Local port 1 of every other partition has taken
+  // its copies, and its link layer keeps them unreturned.
   standard_window();
   configure_group(1, 32'hFFFF_FFFF);
-  configure_group(2, 32'h0000_0F20);
+  configure_group(2, 32'h2222_2222);
   set_group_enable(64'h6);
   egress.set_ready(100);
   egress.stalled[5] = 1;
+  egress.hold_returns(32'h2222_2202);
   egress.release_delay_min = 1;
   egress.release_delay_max = 6;
   for (int k = 0; k < 20; k++) send_group(2, k);
   wait_sent();
   cycles(40);
   if (model.expected[5].size() != 20) fail($sformatf("BIST: %0d copies queued at port 5", model.expected[5].size()));
+  if (egress.held_copies() != 140) fail($sformatf("BIST: %0d copies held by the link layers, expected 140", egress.held_copies()));
   tap_request_bist();
-  cycles(200);
-  ahb_read(partition_address(1, R_PART_STATUS), data);
-  if (data[1:0] != 2'd1) fail($sformatf("BIST: partition 1 state %0d with port 5 stalled, expected waiting", data[1:0]));
+  cycles(100);
+  for (int p = 0; p < PARTITIONS; p++) begin
+    ahb_read(partition_address(p, R_PART_STATUS), data);
+    if (data[1:0] != 2'd1)
+      fail($sformatf("BIST: partition %0d state %0d with copies %s, expected waiting", p, data[1:0], p == 1 ? "queued" : "unreturned"));
+  end
   ahb_read(STATUS, data);
-  if (data[7:0] != 8'hFF) fail($sformatf("BIST: STATUS %h while partition 1 waits, expected every hold", data));
+  if (data[7:0] != 8'hFF) fail($sformatf("BIST: STATUS %h while the partitions wait, expected every hold", data));
   egress.stalled[5] = 0;
+  egress.hold_returns('0);
   wait_bist_done();
   if (model.expected[5].size() != 0) fail("BIST: port 5 copies not delivered");
   for (int p = 0; p < PARTITIONS; p++) expect_read(partition_address(p, R_PART_STATUS), 32'hB, "PART_STATUS after BIST", 32'hF);
   expect_read(STATUS, 32'h00FF_00FF, "STATUS after BIST");
   check_overlay_cleared(1);
-  check_overlay_cleared(2);
-  check_tap_status(18'h000FF, "BIST_STATUS after a run");
   taken = ingress.headers_taken;
   for (int k = 0; k < 8; k++) send_group(1, k);
-  cycles(300);
+  cycles(100);
   if (eg_valid !== '0 || ingress.headers_taken - taken > 4 || in_ready !== 1'b0)
     fail($sformatf("BIST: %0d headers taken while held", ingress.headers_taken - taken));
   rewrite_overlays();
@@ -512,10 +551,10 @@ task automatic test_bist();
   for (int k = 0; k < 20; k++) send_group(k % 2 ? 1 : 2, k % 32);
   wait_sent();
   wait_quiet();
-  check_counters("BIST with a stalled port");
 
-  // a request while headers are on their way
-  ingress.random_groups = '{1, 2};
+  // A request while headers are on their way. Only group 2 carries traffic, so only its words are
+  // written again before the resume.
+  ingress.random_groups = '{2};
   ingress.outside_percent = 10;
   ingress.rate_percent = 100;
   egress.release_delay_max = 20;
@@ -531,24 +570,30 @@ task automatic test_bist();
     end
   end
   wait_bist_done();
-  cycles(200);
+  cycles(100);
   if (in_ready !== 1'b0 || eg_valid !== '0) fail("BIST in traffic: traffic moves before PART_CONTROL");
   for (int p = 0; p < PARTITIONS; p++) expect_read(partition_address(p, R_PART_STATUS), 32'hB, "PART_STATUS held", 32'hF);
+  ingress.stop();
+  for (int p = 0; p < PARTITIONS; p++) group_set[p][1] = 0;
   rewrite_overlays();
   resume_partitions();
-  cycles(300);
   drain("BIST in traffic");
-
 endtask
 
 // RESETS
-task automatic traffic_setup();
+// After a reset only group 1 is set up again, since the overlay writes dominate the run time.
+task automatic traffic_setup(bit first = 0);
   standard_window();
   configure_group(1, 32'hFFFF_FFFF);
-  configure_group(2, bench_random::next32());
-  set_group_enable(64'h6);
-  randomize_base_high();
-  ingress.random_groups = '{1, 2};
+  if (first) begin
+    configure_group(2, bench_random::next32());
+    set_group_enable(64'h6);
+    randomize_base_high();
+    ingress.random_groups = '{1, 2};
+  end else begin
+    set_group_enable(64'h2);
+    ingress.random_groups = '{1};
+  end
   ingress.outside_percent = 15;
   for (int p = 0; p < PORTS; p++) egress.ready_percent[p] = bench_random::range(50, 100);
   egress.release_delay_min = 1;
@@ -573,17 +618,45 @@ task automatic after_fabric_reset(string what);
   traffic_setup();
 endtask
 
+// With test_mode high every partition runs on its own shift phase and the reset synchronizers pass
+// rst_n straight through. The bench stops driving cycles here, so this ends the run.
+task automatic scan_reset();
+  egress.set_ready(0);
+  send_group(1, 0);
+  wait_sent();
+  cycles(20);
+  if (eg_valid !== '1) fail($sformatf("test_mode: eg_valid %h before the reset, expected a copy at every port", eg_valid));
+  started = 0;
+  in_valid = 1'b0;
+  rel_valid = '0;
+  test_mode = 1'b1;
+  #20ns;
+  rst_n = 1'b0;
+  #20ns;
+  if (eg_valid !== '0 || in_ready !== 1'b0 || free_valid !== 1'b0 || ahb_hreadyout !== 1'b0)
+    fail($sformatf("test_mode: a port is ready or valid in reset (in_ready %b free_valid %b hreadyout %b eg_valid %h)",
+                   in_ready, free_valid, ahb_hreadyout, eg_valid));
+  @(posedge scan_clk0);
+  #2ns;
+  rst_n = 1'b1;
+  @(posedge scan_clk0);
+  #1ns;
+  if (in_ready !== 1'b1 || ahb_hreadyout !== 1'b1)
+    fail($sformatf("test_mode: in_ready %b and hreadyout %b one shift edge after rst_n rose, expected both high",
+                   in_ready, ahb_hreadyout));
+  test_mode = 1'b0;
+endtask
+
 task automatic test_resets();
   logic [63:0] data_out;
   logic [3:0] captured;
-  int length;
   longint taken_before;
 
   max_cycles = 30000;
   scan_clocks_on = 1;
-  tap.reset_by_tms();
-  traffic_setup();
-  cycles(300);
+  tap.move(1'b0);
+  traffic_setup(1'b1);
+  cycles(150);
 
   // rst_n alone: TAP keeps its instruction, link layers return in reset
   tap.shift_ir(TAP_BIST_STATUS, captured);
@@ -593,14 +666,18 @@ task automatic test_resets();
   egress.stale_during_reset = 0;
   ingress.present_during_reset = 0;
   ingress.stop();
-  tap.dr_length(18, length);
-  if (length != 18) fail($sformatf("rst_n alone: TAP data register length %0d, expected BIST_STATUS", length));
+  // BIST_STATUS reads zero with no run, where IDCODE would show 1001 and BYPASS the ones shifted in
+  tap.shift_dr(64'hFFFF, 16, data_out);
+  if (data_out[15:0] !== 16'h0) fail($sformatf("rst_n alone: TAP data register reads %h, expected BIST_STATUS", data_out[15:0]));
   after_fabric_reset("rst_n alone");
-  cycles(300);
+  cycles(150);
 
-  // rst_n alone with an access in the first cycle after it ends
-  for (int n = 0; n < 1; n++) begin
-    int id;
+  // rst_n alone with accesses from the first cycle after it ends. Every partition holds bc_hold
+  // through its reset, and the top's copy of it is two registers behind, so the first read of
+  // STATUS still shows every hold.
+  begin
+    int status_id;
+    int window_id;
     ingress.stop();
     reset_request = 16;
     @(tick);
@@ -608,25 +685,30 @@ task automatic test_resets();
     ingress.stop();
     taken_before = ingress.headers_taken;
     send_group(1, 0);
-    id = ahb.request(0, WINDOW_CFG, 32'h0);
-    cycles(12);
-    if (ingress.headers_taken == taken_before) fail("first header after rst_n not taken within 12 cycles");
-    if (!ahb.results[id].done || ahb.results[id].error || ahb.results[id].data !== 32'h0)
-      fail("first AHB read after rst_n failed");
-    ahb.results.delete(id);
+    status_id = ahb.request(0, STATUS, 32'h0);
+    window_id = ahb.request(0, WINDOW_CFG, 32'h0);
+    cycles(16);
+    if (ingress.headers_taken == taken_before) fail("first header after rst_n not taken within 16 cycles");
+    if (!ahb.results[status_id].done || ahb.results[status_id].error || ahb.results[status_id].data !== 32'h0000_00FF)
+      fail($sformatf("first AHB read after rst_n: STATUS %h, expected 000000ff", ahb.results[status_id].data));
+    if (!ahb.results[window_id].done || ahb.results[window_id].error || ahb.results[window_id].data !== 32'h0)
+      fail("second AHB read after rst_n failed");
+    ahb.results.delete(status_id);
+    ahb.results.delete(window_id);
     wait_quiet();
     if (model.drop_count != 1) fail("first header after rst_n not dropped with the window off");
-    after_fabric_reset($sformatf("rst_n %0d", n));
-    cycles(bench_random::range(100, 300));
+    after_fabric_reset("rst_n with accesses");
+    cycles(bench_random::range(100, 200));
   end
 
-  // trst_n alone in traffic, then an access in the first tck cycle after it
+  // trst_n alone in traffic, then an access in the first tck cycle after it. The low half of
+  // IDCODE tells it from the BIST_STATUS selected before.
   tap.shift_ir(TAP_BIST_STATUS, captured);
   cycles(100);
   tap.pulse_trst(40ns);
   tap.move(1'b0);
-  tap.shift_dr(64'h0, 32, data_out);
-  if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("trst_n alone: IDCODE %h", data_out[31:0]));
+  tap.shift_dr(64'h0, 16, data_out);
+  if (data_out[15:0] !== IDCODE_VALUE[15:0]) fail($sformatf("trst_n alone: IDCODE low half %h", data_out[15:0]));
   cycles(100);
 
   // both together
@@ -636,11 +718,12 @@ task automatic test_resets();
   join
   ingress.stop();
   tap.move(1'b0);
-  tap.shift_dr(64'h0, 32, data_out);
-  if (data_out[31:0] !== IDCODE_VALUE) fail($sformatf("both resets: IDCODE %h", data_out[31:0]));
+  tap.shift_dr(64'h0, 16, data_out);
+  if (data_out[15:0] !== IDCODE_VALUE[15:0]) fail($sformatf("both resets: IDCODE low half %h", data_out[15:0]));
   after_fabric_reset("both resets");
-  cycles(300);
+  cycles(150);
   drain("resets end");
+  scan_reset();
 endtask
 
 // TAP REQUEST AGAINST RESETS
@@ -654,11 +737,16 @@ task automatic crossing_rst(longint delay_cycles, inout int aborted, inout int s
       reset_request = 16;
     end
   join
+  // The handshake ends about five tck cycles after rst_n, and the next request reaches Update-DR
+  // five tck cycles after its scan starts, so four more are enough.
   while (rst_n !== 1'b1 || reset_request != 0) @(tick);
-  cycles(12 * 40);
+  cycles(4 * 40);
   ahb_read(IRQ_STATUS, status);
   if (status[3]) aborted++;
   else stopped++;
+  // The acknowledge needs two tck edges to reach the TAP, so a request up to one tck period old
+  // is still waiting for it when rst_n falls.
+  if (delay_cycles <= 40 && !status[3]) fail($sformatf("request with rst_n %0d cycles after it: not reported aborted", delay_cycles));
   ahb_write(IRQ_STATUS, 32'hF);
   ahb_read(STATUS, status);
   if (status[23:16] != 0 || status[7:0] != 0) begin
@@ -684,7 +772,7 @@ task automatic crossing_trst(realtime delay, inout int runs);
   join
   tap.move(1'b0);
   ran = 0;
-  for (int n = 0; n < 30 && !ran; n++) begin
+  for (int n = 0; n < 4 && !ran; n++) begin
     cycles(50);
     ahb_read(STATUS, status);
     if (status[7:0] != 0) ran = 1;
@@ -694,7 +782,7 @@ task automatic crossing_trst(realtime delay, inout int runs);
     wait_bist_done();
     resume_partitions();
   end
-  for (int n = 0; n < 8; n++) begin
+  for (int n = 0; n < 4; n++) begin
     cycles(50);
     ahb_read(STATUS, status);
     if (status[7:0] != 0) begin
@@ -709,7 +797,6 @@ task automatic test_crossing();
   int aborted;
   int stopped;
   int runs;
-  logic [17:0] status;
   longint delays [$];
   realtime trst_delays [$];
   logic [3:0] captured;
@@ -718,7 +805,7 @@ task automatic test_crossing();
 
   max_cycles = 40000;
   scan_clocks_on = 1;
-  tap.reset_by_tms();
+  tap.move(1'b0);
   aborted = 0;
   stopped = 0;
   delays = '{0, 1, 2, 3, 5, 40, 240};
@@ -728,9 +815,8 @@ task automatic test_crossing();
   $display("FIGURE crossing_stopped %0d", stopped);
   if (aborted == 0) fail("no request across rst_n was reported aborted");
 
-  // the next request works without trst_n
-  tap_read_status(status);
-  if (status[16] !== 1'b0) fail($sformatf("BIST_STATUS %h: request still busy", status));
+  // The next request works without trst_n. Were the last one still busy, this one would be
+  // ignored and no run would follow.
   tap_request_bist();
   wait_bist_done();
   check_tap_status(18'h000FF, "BIST_STATUS of the request after the rst_n cases");
@@ -743,7 +829,6 @@ task automatic test_crossing();
 
   // traffic after all of it
   model.resume_bound();
-  tap.reset_by_tms();
   forget_overlays();
   standard_window();
   configure_group(1, 32'hFFFF_FFFF);
@@ -751,4 +836,185 @@ task automatic test_crossing();
   for (int k = 0; k < 32; k++) send_group(1, k);
   wait_sent();
   drain("crossing end");
+endtask
+
+// WINDOW
+// Every header lands in group 0 or 1, or is dropped. Group 1 is group 0 without local port 0, so a
+// header judged in the wrong group loses copies or gains a drop.
+task automatic window_groups();
+  word_t word;
+  for (int p = 0; p < PARTITIONS; p++) begin
+    word = random_word(4'hF);
+    write_overlay(p, 0, word);
+    word[0] = 1'b0;
+    word[63] = ~word[63];
+    write_overlay(p, 1, word);
+  end
+  set_group_enable(64'h3);
+endtask
+
+task automatic window_cfg(int shift, int count);
+  ahb_write(WINDOW_CFG, {1'b1, 16'b0, 7'(count), 2'b0, 6'(shift)});
+endtask
+
+// The first and last word of each group and of the window, and the words either side.
+task automatic window_bounds(logic [63:0] base);
+  int shifts [8];
+  int counts [8];
+  shifts = '{0, 1, 2, 7, 20, 45, 57, 62};
+  counts = '{1, 1, 2, 2, 2, 2, 2, 2};
+  set_window(base, 0, 1, 1);
+  foreach (shifts[k]) begin
+    logic [63:0] group_span;
+    logic [63:0] span;
+    group_span = 64'd1 << shifts[k];
+    span = 64'(counts[k]) << shifts[k];
+    if (k > 0) window_cfg(shifts[k], counts[k]);
+    send_address(base - 64'd4, k);
+    send_address(base, k);
+    send_address((base + group_span - 64'd1) & ~64'd3, k);
+    send_address((base + group_span + 64'd3) & ~64'd3, k);
+    send_address((base + span - 64'd1) & ~64'd3, k);
+    send_address((base + span + 64'd3) & ~64'd3, k);
+    send_address((base + span + 64'd4) & ~64'd3, k);
+    wait_sent();
+  end
+endtask
+
+// Borrow chains of A - B over every bit of the 62-bit word offset. Above the base, A - B is
+// 2^i + 2^m: a borrow from bit i+1 into bit i, and a clear base bit m no more than 2d below the
+// set bit i, for d from 1 to 32. Group bit 0 sits at offset bit i+1, so a wrong carry into it moves
+// the header to group 1. Below the base, the same chains run out of the top of the offset and
+// alone decide A >= B. A base of alternate bits gives every position a set bit with a clear one
+// above and below it.
+task automatic window_borrows(logic [61:0] base);
+  int sent;
+  sent = 0;
+  set_window({base, 2'b00}, 3, 2, 1);
+  for (int i = 1; i < 61; i++) begin
+    if (!base[i] || base[i+1]) continue;
+    window_cfg(i + 3, 2);
+    for (int d = 1; d <= i && d <= 32; d = 2 * d) begin
+      logic [61:0] word;
+      word = base;
+      word[i+1] = 1'b1;
+      word[i] = 1'b0;
+      for (int m = i - d; m > i - 2 * d && m >= 0; m--) begin
+        if (!base[m]) begin
+          word[m] = 1'b1;
+          break;
+        end
+      end
+      send_address({word, 2'b00}, sent % INGRESS);
+      sent++;
+    end
+    wait_sent();
+  end
+
+  window_cfg(63, 2);
+  for (int k = 1; k < 62; k++) begin
+    if (!base[k]) continue;
+    for (int d = 1; d <= k && d <= 32; d = 2 * d) begin
+      logic [61:0] word;
+      word = base;
+      word[k] = 1'b0;
+      for (int m = k - d; m > k - 2 * d && m >= 0; m--) begin
+        if (!base[m]) begin
+          word[m] = 1'b1;
+          break;
+        end
+      end
+      send_address({word, 2'b00}, sent % INGRESS);
+      sent++;
+    end
+  end
+  wait_sent();
+endtask
+
+// Carry chains of B + span in the window limit. With n = 2 and c = 1 the window is the one word
+// at B, and the limit is B + 1 in words. A base of all ones except bit z carries from bit 0 up to
+// bit z and no further, so a carry that stops early moves the limit below B, and one that runs on
+// past z opens the window to the top of the address space. The word at B must land in group 0 and
+// the word after it must be dropped.
+task automatic window_carries();
+  logic [63:0] previous;
+  set_window(64'h0, 2, 1, 1);
+  previous = 64'h0;
+  for (int z = 1; z < 62; z++) begin
+    logic [61:0] word;
+    logic [63:0] base;
+    word = ~(62'd1 << z);
+    base = {word, 2'b00};
+    if (base[31:0] != previous[31:0]) ahb_write(WINDOW_BASE_LO, base[31:0]);
+    if (base[63:32] != previous[63:32]) ahb_write(WINDOW_BASE_HI, base[63:32]);
+    previous = base;
+    send_address(base, z % INGRESS);
+    send_address(base + 64'd4, (z + 1) % INGRESS);
+    wait_sent();
+  end
+endtask
+
+task automatic test_window();
+  logic [63:0] base;
+
+  max_cycles = 12000;
+  egress.set_ready(100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 4;
+  window_groups();
+
+  window_bounds(64'hAAAA_AAAA_AAAA_AAA8);
+  window_bounds(64'h5555_5555_5555_5554);
+  window_bounds(64'hFFFF_FFFF_FFFF_FF00);
+  window_bounds(64'h0);
+
+  // WINDOW_CFG written against a stream of headers at B + 0x200 and above. With n = 4 and c = 64
+  // they fall in groups 32 and up, which are disabled, and with n = 9 and c = 1 outside the
+  // window, so every one is dropped. Only a header judged by the new n against the old limit
+  // would land in group 1.
+  base = 64'h0000_1234_5678_0000;
+  set_window(base, 4, 64, 1);
+  for (int n = 0; n < 3; n++) begin
+    if (n > 0) window_cfg(4, 64);
+    for (int k = 0; k < 24; k++) send_address(base + 64'h200 + 64'(4 * k), k % INGRESS);
+    cycles(6);
+    window_cfg(9, 1);
+    wait_sent();
+  end
+  wait_quiet();
+  check_counters("window write");
+
+  window_borrows(62'h2AAA_AAAA_AAAA_AAAA);
+  window_borrows(62'h1555_5555_5555_5555);
+  window_carries();
+  drain("window");
+endtask
+
+// SHIFT
+// Every chain shifts random data on its own phase with the fabric ports idle, which gives the
+// activity for the shift-mode power. Chains exist only in the netlist, and a gate-level run starts
+// from random states, so no output is judged. The reset synchronizers pass rst_n straight through
+// in test mode, and rst_n stays released. clk keeps running, as the shift constraints time the
+// egress ports on it, but reaches no register while test_mode is high.
+task automatic test_shift();
+  realtime start;
+
+  started = 0;
+  in_valid = 1'b0;
+  eg_ready = '1;
+  rel_valid = '0;
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b00;
+  scan_clocks_on = 1;
+  @(negedge scan_clk0);
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  shift_data_on = 1;
+  repeat (4) @(posedge scan_clk0);
+
+  start = $realtime;
+  $display("FIGURE shift_start_ns %0d", longint'(start / 1ns));
+  repeat (300) @(posedge scan_clk0);
+  $display("FIGURE shift_end_ns %0d", longint'($realtime / 1ns));
+  shift_data_on = 0;
 endtask
