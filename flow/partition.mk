@@ -190,9 +190,17 @@ check-partition: $(PB)/9_place.odb
 ci-partition: place check-partition check-floorplan check-floorplan-bad
 
 # SIGN-OFF
-.PHONY: signoff-partition
+# The whole run judges the functional workload. The shift-mode run adds power and drop while every
+# chain shifts, in a folder of its own.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff-partition signoff-partition-shift
 signoff-partition: partition
-	signoff run signoff/mcx_partition.toml
+	signoff run signoff/mcx_partition.toml -j $(SIGNOFF_CORES)
+
+signoff-partition-shift: partition
+	signoff run signoff/mcx_partition_shift.toml --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/mcx_partition-shift
 
 # EQUIVALENCE
 # The placed, stitched netlist against the RTL.

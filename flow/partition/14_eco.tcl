@@ -1,4 +1,5 @@
 source flow/partition/common.tcl
+source tools/hooks/routed_repair.tcl
 open_modes $build/13_detail_route.odb
 
 # EXTRACTED TIMING
@@ -8,9 +9,8 @@ report_scenes
 # REPAIR ON THE ROUTED DATABASE
 # Whatever setup, hold or limit still fails on extracted wires is repaired here, with the hold margin
 # that sign-off's extraction needs; each round is routed again and kept only if it gains.
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_on_routes $routed_hold_margin {} [list -ext_model_file $platform/rcx_patterns.rules] \
+  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 global_connect
 check_placement -verbose
 

@@ -12,6 +12,10 @@ technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
+
+# Every macro is built from its LEF, although the LEF names a FOREIGN cell, as in the top's merge.
+# Here the cells and RAMs come out at the same places either way.
+options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(design, options)
 top_cell = layout.cell(top)
@@ -39,5 +43,8 @@ if missing:
     print("cells without layout: %s" % " ".join(sorted(missing)))
     sys.exit(1)
 
-result.write(out)
+# The library and structure dates are written as zero, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print("wrote %s" % out)
