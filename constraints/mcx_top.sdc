@@ -24,6 +24,15 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks {clk scan_clk0}] -to 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {clk scan_clk0}]
 set_false_path -hold -from [get_clocks {clk scan_clk0}] -to [get_clocks tck]
 
+# The shift phases are asynchronous to clk. They meet it only at the partitions' chain ports in
+# functional mode, where a partition times its chain on clk and the top's ports on their phase.
+# Those wires are held to one shift period and hold is not checked, as inside the partition.
+set shift_clocks [get_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+set_max_delay -ignore_clock_latency 10000 -from $shift_clocks -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $shift_clocks
+set_false_path -hold -from $shift_clocks -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to $shift_clocks
+
 # OCV DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

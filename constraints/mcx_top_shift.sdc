@@ -21,20 +21,16 @@ set_input_delay {*}$phase0 -min 0 $west_inputs
 set_output_delay {*}$phase0 -max 5000 $west_outputs
 set_output_delay {*}$phase0 -min 0 $west_outputs
 
-# EGRESS AND RELEASE ON EACH PARTITION'S PHASE
-# Top port p belongs to partition p/4, which shifts on phase (p/4) mod 4.
-for {set partition 0} {$partition < 8} {incr partition} {
-  set shift_clock [at_mean_arrival scan_clk[expr {$partition % 4}]]
-  set inputs {}
-  set outputs {}
-  for {set port [expr {4 * $partition}]} {$port < 4 * $partition + 4} {incr port} {
-    lappend inputs "eg_ready\[$port\]" "rel_valid\[$port\]"
-    lappend outputs "eg_valid\[$port\]"
-    for {set bit 0} {$bit < 7} {incr bit} { lappend inputs "rel_slot\[[expr {7 * $port + $bit}]\]" }
-    for {set bit 0} {$bit < 144} {incr bit} { lappend outputs "eg_data\[[expr {144 * $port + $bit}]\]" }
-  }
-  set_input_delay {*}$shift_clock -max 5000 [get_ports $inputs]
-  set_input_delay {*}$shift_clock -min 0 [get_ports $inputs]
-  set_output_delay {*}$shift_clock -max 5000 [get_ports $outputs]
-  set_output_delay {*}$shift_clock -min 0 [get_ports $outputs]
-}
+# EGRESS AND RELEASE ON CLK
+# These ports reach only the functional inputs and outputs of partition registers, which load from
+# their chains while shifting, so they keep the fabric clock's budget, as inside the partition. The
+# crossing to each partition's phase is bounded by the shift period and hold is not checked there. On
+# a phase they would be timed from its edge at the pin, since the phases clock no register of the
+# top, against a partition clocked some 500 ps later.
+set fabric [at_mean_arrival clk]
+set egress_inputs [get_ports {eg_ready[*] rel_valid[*] rel_slot[*]}]
+set egress_outputs [get_ports {eg_valid[*] eg_data[*]}]
+set_input_delay {*}$fabric -max 500 $egress_inputs
+set_input_delay {*}$fabric -min 0 $egress_inputs
+set_output_delay {*}$fabric -max 500 $egress_outputs
+set_output_delay {*}$fabric -min 0 $egress_outputs

@@ -23,7 +23,11 @@ endif
 # PARTITION VIEWS
 TOP_PARTITION_LEF ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP).lef
 TOP_PARTITION_SLOW_LIB ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP)_ss.lib
-export TOP_PARTITION_LEF TOP_PARTITION_SLOW_LIB
+TOP_PARTITION_TYPICAL_LIB ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP)_tt.lib
+TOP_PARTITION_FAST_LIB ?= $(PARTITION_BUILD)/views/$(PARTITION_TOP)_ff.lib
+TOP_PARTITION_GDS ?= $(PARTITION_BUILD)/final/$(PARTITION_TOP).gds
+TOP_PARTITION_LIBS := $(TOP_PARTITION_SLOW_LIB) $(TOP_PARTITION_TYPICAL_LIB) $(TOP_PARTITION_FAST_LIB)
+export TOP_PARTITION_LEF TOP_PARTITION_SLOW_LIB TOP_PARTITION_TYPICAL_LIB TOP_PARTITION_FAST_LIB
 
 TOP_SDC := constraints/mcx_top.sdc constraints/mcx_top_func.sdc constraints/mcx_top_shift.sdc
 TOP_SCRIPTS := flow/top/settings.tcl flow/top/common.tcl
@@ -53,18 +57,86 @@ $(eval $(call top_stage,2_pins,$(TB)/1_floorplan.odb,$(TB)/2_pins.odb))
 $(eval $(call top_stage,3_grid,$(TB)/2_pins.odb,$(TB)/3_grid.odb))
 $(eval $(call top_stage,4_place,$(TB)/3_grid.odb,$(TB)/4_place.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
 
+$(eval $(call top_stage,5_scan_swap,$(TB)/4_place.odb,$(TB)/5_scan_swap.odb))
+$(eval $(call top_stage,6_scan_stitch,$(TB)/5_scan_swap.odb,$(TB)/6_scan_stitch.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
+$(eval $(call top_stage,7_place,$(TB)/6_scan_stitch.odb,$(TB)/7_place.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
+$(eval $(call top_stage,8_cts,$(TB)/7_place.odb,$(TB)/8_cts.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
+$(eval $(call top_stage,9_cts_repair,$(TB)/8_cts.odb,$(TB)/9_cts_repair.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,10_global_route,$(TB)/9_cts_repair.odb,$(TB)/10_global_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,11_detail_route,$(TB)/10_global_route.odb,$(TB)/11_detail_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,12_eco,$(TB)/11_detail_route.odb,$(TB)/12_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,13_hold_eco,$(TB)/12_eco.odb,$(TB)/13_hold_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,14_final,$(TB)/13_hold_eco.odb,$(TB)/final/$(TOP_TOP).def,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+
 $(TB)/power_sources.toml $(TB)/bumps.txt: $(TB)/3_grid.odb ;
 $(TB)/4_place.def $(TB)/4_place_timing.rpt: $(TB)/4_place.odb ;
+$(TB)/scan_chains.txt: $(TB)/6_scan_stitch.odb ;
+$(TB)/7_place.def: $(TB)/7_place.odb ;
+$(TB)/9_cts_repair.def: $(TB)/9_cts_repair.odb ;
+$(TB)/final/$(TOP_TOP).odb $(TB)/final/$(TOP_TOP).v $(TB)/final/$(TOP_TOP).spef: $(TB)/final/$(TOP_TOP).def ;
+
+# GDS
+# The routed DEF is streamed with the platform's layer map. Kit cells take their own layout and the
+# partitions take the partition's GDS, in which the RAMs stay empty.
+TOP_LEF := $(PARTITION_LEF) $(TOP_PARTITION_LEF)
+
+$(TB)/final/gds.md5: $(TB)/final/$(TOP_TOP).def $(TOP_PARTITION_GDS) FORCE
+	$(call stamp,$< $(TOP_PARTITION_GDS) $(TOP_PARTITION_LEF) flow/top/stream_gds.py,$(KLAYOUT_VERSION))
+
+$(TB)/final/$(TOP_TOP).gds: $(TB)/final/gds.md5
+	klayout -zz -r flow/top/stream_gds.py -rd design=$(TB)/final/$(TOP_TOP).def -rd out=$@ \
+	  -rd top=$(TOP_TOP) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEF)" \
+	  -rd gds="$(PARTITION_CELL_GDS)" -rd blocks="$(TOP_PARTITION_GDS)" -rd empty='fake(ram7|regfile)_.*' \
+	  > $(TB)/final/gds.log 2>&1 || { tail -20 $(TB)/final/gds.log; exit 1; }
+
+# PICTURE
+$(TB)/final/picture.md5: $(TB)/final/$(TOP_TOP).def FORCE
+	$(call stamp,$< $(TOP_PARTITION_LEF) flow/top/picture.tcl flow/top/settings.tcl,$(PICTURE_VERSION))
+
+$(TB)/final/$(TOP_TOP).png: $(TB)/final/picture.md5
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TB)/final/picture.log 2>&1 \
+	  || { tail -20 $(TB)/final/picture.log; exit 1; }
+
+# SUPPLY SOURCES FOR SIGN-OFF
+# Sign-off reads the bump points from a committed file, since it cannot include a build file. The
+# file is written from the grid stage's list, and the check fails when the two differ.
+TOP_POWER_SOURCES := signoff/mcx_top.power_sources.toml
+
+.PHONY: top-power-sources check-top-power-sources
+top-power-sources: $(TB)/power_sources.toml
+	python3 scripts/top_power_sources.py $< $(TOP_POWER_SOURCES)
+
+check-top-power-sources: $(TB)/power_sources.toml
+	python3 scripts/top_power_sources.py --check $< $(TOP_POWER_SOURCES)
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pins top-grid top-place top
+.PHONY: top-synth top-floorplan top-pins top-grid top-place top-scan top-cts top-route top-final top-picture top
 top-synth: $(TB)/synth/synth.v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pins: $(TB)/2_pins.odb
 top-grid: $(TB)/3_grid.odb
 top-place: $(TB)/4_place.odb $(TB)/4_place.def
 	@grep -E '^(worst slack|tns)' $(TB)/4_place.log
-top: top-place
+top-scan: $(TB)/7_place.odb $(TB)/scan_chains.txt
+top-cts: $(TB)/9_cts_repair.odb
+top-route: $(TB)/11_detail_route.odb
+top-final: $(TB)/final/$(TOP_TOP).def $(TB)/final/$(TOP_TOP).gds check-top-power-sources
+top-picture: $(TB)/final/$(TOP_TOP).png
+
+# The README's picture is the small copy of the final layout's picture, committed under doc/images.
+.PHONY: readme-picture
+readme-picture: $(TB)/final/$(TOP_TOP).png
+	mkdir -p doc/images
+	cp $(TB)/final/$(TOP_TOP)_small.png doc/images/$(TOP_TOP).png
+top: top-final top-picture
+
+# SIGN-OFF
+.PHONY: signoff-top signoff-top-shift
+signoff-top: top
+	signoff run signoff/mcx_top.toml -j $(SIGNOFF_CORES)
+
+signoff-top-shift: top
+	signoff run signoff/mcx_top_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift
 
 # CHECKS
 # The floorplan check runs on the placed DEF and on a bad case, which must fail on each rule.

@@ -1,8 +1,11 @@
-include = "signoff/mcx_top.limits.toml"
+include = ["signoff/mcx_top.limits.toml", "signoff/mcx_top.power_sources.toml"]
 design = "designs/mcx_top.json"
 
 # The four shift phases come from one tester clock, a quarter period apart.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+# Sign-off's tools get twice their time at this size.
+patience = 2
 
 [files]
 synth = "build/top/synth/synth.v"
@@ -30,3 +33,71 @@ name = "mcx_partition"
 lef = "build/partition/views/mcx_partition.lef"
 gds = "build/partition/final/mcx_partition.gds"
 lib = { slow = "build/partition/views/mcx_partition_ss.lib", typical = "build/partition/views/mcx_partition_tt.lib", fast = "build/partition/views/mcx_partition_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "the top's four chains are stitched by location after the first placement, so the synthesized netlist and the RTL tie these scan_out bits low and leave these scan_in bits unread"
+
+# UNREAD AHB-LITE INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the slave takes every transfer as a single one and gives no protection control, so burst type and protection are ignored as the interface specification states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset, asserted at once and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that the tester drives reset from the pin; while shifting, scan_en selects the chain at every flop and reset reaches no flop's next state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.request"]
+to = ["u_bist_request.u_request_sync.stage_q"]
+reason = "the TAP's BIST request, a four-phase level on tck, crosses to clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_request.acknowledge", "u_bist_request.aborted", "u_spine.bist_done", "u_spine.bist_fail"]
+to = ["u_tap.u_acknowledge_sync.stage_q", "u_tap.u_aborted_sync.stage_q", "u_tap.g_status[*].u_done_sync.stage_q", "u_tap.g_status[*].u_fail_sync.stage_q"]
+reason = "the acknowledge, the aborted flag and each partition's BIST status are levels on clk, each crossing to tck through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+modes = ["shift"]
+reason = "test controls from the tester, held for the whole shift; in functional mode both are held at 0"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.ir_shift", "u_tap.request", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP reset of IEEE 1149.1, asynchronous by that standard; it clears the controller, the instruction and the BIST request at once and is not synchronized, since the controller stays in Test-Logic-Reset after the release for as long as TMS is high, as the standard has the test master hold it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_partition*.bc_hold", "u_partition*.err", "u_partition*.done_valid", "u_partition*.done_slot", "u_partition*.bist_done", "u_partition*.bist_fail", "u_partition*.cfg_ack", "u_partition*.cfg_rdata"]
+to = ["u_spine.*"]
+modes = ["func"]
+reason = "the partition's timing view gives its ports arcs from clk and from scan_clk, because its clock mux lies inside the view; in functional mode test_mode holds that mux on clk, so these outputs are on clk like the spine registers that take them, and the top times them so"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spine.*"]
+to = ["u_partition*.bc_*", "u_partition*.cfg_*", "u_partition*.bist_start"]
+modes = ["func"]
+reason = "the spine registers drive the partitions' broadcast, configuration and BIST inputs on clk; the view's scan_clk arcs at these inputs belong to shift mode only, since test_mode holds the partition's clock mux on clk in functional mode"
+
+# POWER
+[power]
+mode = "func"

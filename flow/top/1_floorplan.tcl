@@ -13,7 +13,9 @@ link_design $top
 # OUTLINE
 # The die follows from the partition's outline: the head, four partitions and three channels across,
 # and two partition rows with the spine between them and a port band at each edge. The height is
-# rounded up to whole rows, and the spare goes to the north band.
+# rounded up to whole rows, and the spare goes to the north band. The rows keep clear of the north
+# and south edges, where the egress pins reach into the die on M5 and leave no room for the rails'
+# via stacks: the first run's top row had none over its east 70 um and dropped 9.3% on VSS.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $partition_master]
 set partition_width [microns [$master getWidth]]
@@ -24,8 +26,10 @@ set die_width [expr {$head_width + 4 * $partition_width + 3 * $channel_width}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
 set die_height [expr {2 * $band_height + 2 * $partition_height + $spine_height}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+set core_bottom [expr {$core_inset_rows * $row_height}]
+set core_top [expr {$die_height - $core_inset_rows * $row_height}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $core_bottom $die_width $core_top]
 puts [format "die %.3f x %.3f um from a partition of %.3f x %.3f um" \
   $die_width $die_height $partition_width $partition_height]
 

@@ -46,3 +46,89 @@ proc partitions {} {
   if {[dict size $found] != 8} { error "found [dict size $found] partitions, not 8" }
   return [lmap index [lsort -integer [dict keys $found]] { dict get $found $index }]
 }
+
+# Opens a stage's database behind the clock tree in both modes, each at the slow and the fast corner,
+# with the sign-off constraints and each corner's partition view. Scenes are named MODE_CORNER. The
+# scenes stand before the constraints are read, so that port delays count from the registers' mean
+# clock arrival in each of them.
+proc open_modes {odb} {
+  global libs partition_libs platform threads dont_use min_routing_layer max_routing_layer mode_sdc \
+    clock_wire_layer mesh_resistance
+  set_thread_count $threads
+  read_db $odb
+  foreach corner {SS FF} {
+    foreach lib [concat $libs($corner) $partition_libs($corner)] { read_liberty $lib }
+  }
+  foreach mode {func shift} { set_mode $mode }
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat $libs($corner) $partition_libs($corner)]
+    }
+  }
+  source $platform/setRC.tcl
+  foreach {layer resistance} $mesh_resistance {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+  }
+  set_wire_rc -clock -layer $clock_wire_layer
+  set ::clock_tree_built 1
+  foreach mode {func shift} { read_sdc -mode $mode $mode_sdc($mode) }
+  set_dont_use $dont_use
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# Worst setup and hold slack of every scene, one line each.
+proc report_scenes {} {
+  foreach scene {func_SS func_FF shift_SS shift_FF} {
+    puts [format "%-9s setup %8.1f ps hold %8.1f ps" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  report_tns -digits 1
+}
+
+# Mean of the partition's shortest and longest clock tree path at the first table entry of a view.
+proc partition_clock_latency {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text]
+    if {$start < 0} { error "$lib has no $kind" }
+    set start [string first "values(\"" $text $start]
+    lappend values [lindex [split [string range $text [expr {$start + 8}] [expr {$start + 40}]] ",\""] 0]
+  }
+  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+proc average {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  expr {$sum / [llength $values]}
+}
+
+# Arrival groups of clk: the registers on each leaf net by that net's name, and each partition's
+# registers by partition:PIN. The TAP's registers are on tck and stay out.
+proc clock_groups {internal_latency} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+    if {[string match u_tap.* [get_full_name $inst]]} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  foreach inst [get_cells -filter "ref_name == mcx_partition"] {
+    set pin [get_pins [get_full_name $inst]/clk]
+    dict lappend groups partition:[get_full_name $pin] [expr {[get_property $pin arrival_max_rise] + $internal_latency}]
+  }
+  return $groups
+}
+
+# The pin that a balance buffer goes ahead of: a partition's clk pin, the clock pin of a clock gate,
+# or the input of the leaf's buffer.
+proc group_input {key} {
+  if {[string match partition:* $key]} { return [get_pins [string range $key 10 end]] }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $key] -filter "direction == output"]]
+  if {[string match ICG* [get_property $driver ref_name]]} { return [get_pins [get_full_name $driver]/CLK] }
+  return [lindex [get_pins -of_objects $driver -filter "direction == input"] 0]
+}

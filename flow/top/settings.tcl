@@ -5,24 +5,33 @@ set top mcx_top
 set site asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
-set threads 4
+set threads 8
 
 # PARTITION VIEWS
 set partition_master mcx_partition
 set partition_lef $::env(TOP_PARTITION_LEF)
 set partition_slow_lib $::env(TOP_PARTITION_SLOW_LIB)
 
-# SLOW CORNER
-set slow_libs {}
-foreach flavour {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib.gz]
+# CORNERS
+# Cell libraries of each corner in every flavour, and the partition's view of that corner.
+foreach corner {SS TT FF} {
+  set libs($corner) {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend libs($corner) {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs($corner) {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib]
   }
-  lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_SS_nldm_*.lib]
 }
+set slow_libs $libs(SS)
+set partition_libs(SS) $partition_slow_lib
+set partition_libs(TT) $::env(TOP_PARTITION_TYPICAL_LIB)
+set partition_libs(FF) $::env(TOP_PARTITION_FAST_LIB)
 
 # CONSTRAINTS
 set sdc_func constraints/mcx_top_func.sdc
+set mode_sdc(func) constraints/mcx_top_func.sdc
+set mode_sdc(shift) constraints/mcx_top_shift.sdc
 
 # FLOORPLAN
 set head_width 24.0
@@ -32,6 +41,7 @@ set band_height 4.0
 set north_orientation R0
 set south_orientation MX
 set row_halo 0.54
+set core_inset_rows 2  ;# rows left out at the north and south edges, under the 0.384 um pins
 
 # PINS
 set west_pin_layer M4
@@ -46,7 +56,7 @@ set row_min_width 6.0
 
 # POWER GRID
 set rail_width 0.018
-set m7_strap_width 0.544
+set m7_strap_width 1.088  ;# doubled after the first run's 2.68% VDD drop at the partitions' pins
 set m7_strap_pitch 10.8
 set mesh_strap_width 1.6
 set mesh_strap_pitch 6.0
@@ -66,3 +76,37 @@ set head_modules {u_clock_mux u_reset_sync u_ingress u_window u_launch u_slots u
 set placement_density 0.55
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* *DFF* *DHL* *DLL*}
+
+# SCAN
+# The TAP and every synchronizer flop keep their plain cells and stay out of the chains.
+set scan_chains 4
+set scan_clock scan_clk0
+set scan_excluded {u_tap.* *.stage_q*}
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_sink_slew 75  ;# ps at SS, aimed at 4/5 of it; one leaf reached 60.2 ps at TT against the 60 ps limit
+set clock_gate_cell ICGx3
+set balance_cell BUFx2_ASAP7_75t_R
+set balance_rounds 8
+set balance_tolerance 15  ;# ps below the target before a group gets another buffer
+
+# TIMING REPAIR
+set setup_margin 20
+set hold_margin 5  ;# 15 in the first run, where hold padding on the port paths cost their setup at SS
+
+# ROUTING
+# The top's signals stop at M7. Over a partition its abstract leaves only M7, and M6 inside the
+# open band along its spine edge. M8 and M9 carry the supply mesh alone.
+set min_clock_layer M4
+set routing_adjustment 0.0  ;# at 0.25 the spine mouth overflowed in 1,068 gcells, run top-02
+set decap_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}  ;# ohm per square, from the extraction rules
+
+# ECO
+set routed_hold_margin 3
+set hold_eco_cell BUFx2_ASAP7_75t_R
+set hold_eco_cell_delay 30  ;# ps of one delay buffer at SS, taken from the setup slack
+set hold_eco_setup_reserve 20  ;# ps of setup slack that the delay buffers leave
