@@ -89,6 +89,23 @@ $(TB)/final/$(TOP_TOP).gds: $(TB)/final/gds.md5
 	  -rd gds="$(PARTITION_CELL_GDS)" -rd blocks="$(TOP_PARTITION_GDS)" -rd empty='fake(ram7|regfile)_.*' \
 	  > $(TB)/final/gds.log 2>&1 || { tail -20 $(TB)/final/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The LEF abstract and one Liberty view a corner, each corner in a session of its own.
+$(TB)/views/lef.md5: $(TB)/final/$(TOP_TOP).odb FORCE
+	$(call stamp,$< flow/top/view_lef.tcl $(TOP_SCRIPTS),$(LAYOUT_VERSION))
+
+$(TB)/views/$(TOP_TOP).lef: $(TB)/views/lef.md5
+	$(call layout,flow/top/view_lef.tcl,$(TB)/views/lef.log)
+
+.PRECIOUS: $(TB)/views/%.md5
+$(TB)/views/%.md5: $(TB)/final/$(TOP_TOP).odb $(TB)/final/$(TOP_TOP).spef FORCE
+	$(call stamp,$(TB)/final/$(TOP_TOP).odb $(TB)/final/$(TOP_TOP).spef \
+	  flow/top/view_liberty.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_PARTITION_LIBS),$(LAYOUT_VERSION))
+
+$(TB)/views/$(TOP_TOP)_%.lib: $(TB)/views/%.md5
+	mkdir -p $(TB)/views
+	VIEW_CORNER=$* $(call layout,flow/top/view_liberty.tcl,$(TB)/views/$*.log)
+
 # PICTURE
 $(TB)/final/picture.md5: $(TB)/final/$(TOP_TOP).def FORCE
 	$(call stamp,$< $(TOP_PARTITION_LEF) flow/top/picture.tcl flow/top/settings.tcl,$(PICTURE_VERSION))
@@ -110,7 +127,7 @@ check-top-power-sources: $(TB)/power_sources.toml
 	python3 scripts/top_power_sources.py --check $< $(TOP_POWER_SOURCES)
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pins top-grid top-place top-scan top-cts top-route top-final top-picture top
+.PHONY: top-synth top-floorplan top-pins top-grid top-place top-scan top-cts top-route top-final top-views top-picture top
 top-synth: $(TB)/synth/synth.v
 top-floorplan: $(TB)/1_floorplan.odb
 top-pins: $(TB)/2_pins.odb
@@ -128,7 +145,8 @@ top-picture: $(TB)/final/$(TOP_TOP).png
 readme-picture: $(TB)/final/$(TOP_TOP).png
 	mkdir -p doc/images
 	cp $(TB)/final/$(TOP_TOP)_small.png doc/images/$(TOP_TOP).png
-top: top-final top-picture
+top-views: $(TB)/views/$(TOP_TOP).lef $(foreach corner,ss tt ff,$(TB)/views/$(TOP_TOP)_$(corner).lib)
+top: top-final top-views top-picture
 
 # SIGN-OFF
 .PHONY: signoff-top signoff-top-shift
