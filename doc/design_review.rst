@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and the plan. Each looked for one kind of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reported only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
+The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and the plan. Each looked for one kind of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reported only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5, and the pipeline model added M1. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - low
      - The request flop updates on the falling edge of ``tck`` in Update-DR.
      - bench ``test=crossing``
+   * - M1
+     - The queue threshold was derived from the FIFO (6) and the headers in flight (4) counted apart, and left out the edge before the ``bc_hold`` flop rises. The two errors cancel, and 13 is safe, but a change of either depth could have set a threshold that overflows. The pipeline model overflows a queue at a threshold of 8 and passes at 9.
+     - low
+     - Found after the RTL was written. The specification now derives the threshold from P1 to P3 (3) and the FIFO and flight together (6), and the RTL keeps 13.
+     - ``make model`` (``pipeline_no_queue_threshold``); thresholds 8 and 9 run with ``model/run.sh --variant``

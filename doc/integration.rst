@@ -32,7 +32,7 @@ Views
 
 The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``) are abstract views of the kit with a typical timing view only, and they have no layout. Their timing is derated by 10%, and their power is taken from the requirement's per-instance figures, so every power and drop figure is an estimate.
 
-Each Liberty view was written in a session of its own, from an SDC without driving cells, because a view written with several corners loaded carries the slow clock-to-output at every corner.
+Each Liberty view was written in a session of its own, from an SDC without driving cells, because a view written with several corners loaded carries the slow clock-to-output at every corner. The top's views are of functional mode. Shift mode is timed on the block's own constraints (``constraints/mcx_top_shift.sdc``).
 
 Placement and routing
 ---------------------
@@ -65,7 +65,7 @@ Partitions p and p+4 run on ``scan_clk`` p, the top's own flops on ``scan_clk0``
 Resets
 ------
 
-``rst_n`` is a system reset. The ingress arbiter's slot pool and the egress link layers must be reset by the same signal, and it must stay asserted for at least 16 ``clk`` cycles and until no return for a copy sent before it can still arrive. A link layer that keeps a copy across ``rst_n`` and returns it afterwards can free a slot that is in use again. The AHB-Lite master must not start a transfer while ``rst_n`` is asserted. ``trst_n`` resets only the TAP.
+``rst_n`` is a system reset. The ingress arbiter's slot pool and the egress link layers must be reset by the same signal, and it must stay asserted for at least 16 ``clk`` cycles and until no return for a copy sent before it can still arrive. A link layer that keeps a copy across ``rst_n`` and returns it afterwards can free a slot that is in use again. The AHB-Lite master must not start a transfer while ``rst_n`` is asserted. ``trst_n`` resets only the TAP, at once and without a synchronizer, as IEEE 1149.1 defines it. The test master must hold TMS high while it releases ``trst_n``, so that the controller stays in Test-Logic-Reset on the edges after the release.
 
 Scan
 ----
