@@ -30,9 +30,10 @@ signoff_only() {
   signoff run "$config" --only "$checks" -j 4 --out "$out"
 }
 
+# an early run gets a folder of its own, so that it leaves a whole run's reports alone
 signoff_early() {
-  local config=$1 database=$2
-  signoff run "$config" --early "$database" -j 4
+  local config=$1 database=$2 out=$3
+  signoff run "$config" --early "$database" -j 4 --out "$out"
 }
 
 # FUNCTION
@@ -42,12 +43,12 @@ step partition-function signoff_only signoff/mcx_partition.toml lock,design,benc
 # PARTITION FLOW THROUGH PLACEMENT AND HOLD REPAIR
 step partition-flow make ci-partition THREADS=4
 step partition-equivalence make equivalence THREADS=4
-step partition-early signoff_early signoff/mcx_partition.toml build/partition/9_place.def
+step partition-early signoff_early signoff/mcx_partition.toml build/partition/9_place.def build/ci/early-partition
 
 # TOP FLOW THROUGH PLACEMENT, ON THE PARTITION'S VIEWS
 step partition-views make views THREADS=4
 step top-flow make ci-top THREADS=4
-step top-early signoff_early signoff/mcx_top.toml build/top/4_place.def
+step top-early signoff_early signoff/mcx_top.toml build/top/4_place.def build/ci/early-top
 
 echo
 echo "ci: ${passed} passed, ${failed} failed${failures[*]:+ (${failures[*]})}"
