@@ -9,6 +9,8 @@ mcx_partition,bench_header_rate,1
 mcx_partition,bench_latency_edges,11
 mcx_partition,bench_optional_headers,156
 mcx_partition,bench_reissued,32
+mcx_partition,bench_shift_end_ns,3066
+mcx_partition,bench_shift_start_ns,66
 mcx_partition,bench_strays,1393
 mcx_partition,cell_area_um2,4279.48
 mcx_partition,core_area_um2,15973.8
