@@ -12,12 +12,37 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
-# Every macro is built from its LEF, although the LEF names a FOREIGN cell. Read as that empty cell,
-# the partition lost its outline, and the first top GDS had the mirrored south row below its places.
+# Every macro is built from its LEF, although the LEF names a FOREIGN cell.
 options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(design, options)
 top_cell = layout.cell(top)
+
+# PARTITION PLACEMENT
+# The partition is still read as an empty cell, since its LEF has no shape on a mapped layer, so a
+# mirrored partition comes out flipped about its origin and not within its outline. Each instance
+# of a block is moved so that its outline from the LEF's SIZE starts at the DEF's placement point.
+sizes = {}
+for path in lefs.split():
+    macro = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                sizes[macro] = None
+            elif words[:1] == ["SIZE"] and macro in sizes:
+                sizes[macro] = (float(words[1]), float(words[3]))
+for instance in list(top_cell.each_inst()):
+    if instance.cell.name not in sizes:
+        continue
+    width, height = sizes[instance.cell.name]
+    trans = instance.dcplx_trans
+    outline = pya.DCplxTrans(1, trans.angle, trans.is_mirror(), 0, 0) * pya.DBox(0, 0, width, height)
+    instance.dcplx_trans = pya.DCplxTrans(1, trans.angle, trans.is_mirror(),
+                                          trans.disp.x - outline.left, trans.disp.y - outline.bottom)
+    print("%s placed at %s" % (instance.cell.name, instance.dcplx_trans))
 
 # The top's own vias take a prefix, so that the partition's vias of the same name cannot replace them.
 for cell in layout.each_cell():
