@@ -180,7 +180,7 @@ Power and IR drop
 
 The worst functional workload is back-to-back writes to a group with all 32 members, every queue written and read each cycle. The RAMs are taken at the requirement's figures per instance (64x256 at 3.5 mW, 64x64 at 2.0 mW at full rate, 0.2 mW idle), not from their Liberty. These figures rest on abstract models and are estimates.
 
-Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh, and M7 straps (1.088 um every 10.8 um, one pair of VDD and VSS) over the partitions drop onto their M6 pins. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
+Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh, and M7 straps (0.544 um every 10.8 um, one pair of VDD and VSS, since the kit allows M7 no wider than 0.64 um) over the partitions drop onto their M6 pins. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
 
 Timing budgets
 --------------

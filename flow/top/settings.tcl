@@ -56,7 +56,7 @@ set row_min_width 6.0
 
 # POWER GRID
 set rail_width 0.018
-set m7_strap_width 1.088  ;# doubled after the first run's 2.68% VDD drop at the partitions' pins
+set m7_strap_width 0.544  ;# M7.W.2 allows 0.64 um at most; 1.088 um in run top-04 broke it
 set m7_strap_pitch 10.8
 set mesh_strap_width 1.6
 set mesh_strap_pitch 6.0
