@@ -5,3 +5,6 @@ partition-03-port-buffers,partition,signoff slice,0.0510,0,0.0051,0,0,4239,slack
 partition-04-first-signoff,partition,signoff,0.0666,0,0.0114,0,0,4240,FAIL: structure; crossings; ir 0.718%; record
 partition-05-ir-grid,partition,signoff slice,0.0429,0,0.0128,0,0,4232,RAM power from the specification alone; M5 straps at 2.7 um; ir 0.419%
 partition-06-signoff-open,partition,signoff,0.0429,0,0.0128,0,0,4232,OPEN: crossings reset/rst_n pending an RTL change to the reset synchronizer
+partition-07-signoff-pass,partition,signoff,0.0673,0,0.0098,0,0,4279,PASS in both modes; shift power 6.14 mW and drop 0.061%
+top-03-first-signoff,top,signoff,-0.1080,-6.175,0.0054,0,,4671,FAIL: structure; crossings; ir 9.29%; drc and lvs from the merge; slack; clocks; electrical; levels
+top-04-signoff,top,signoff,-0.0058,-0.029,-0.0332,0,52606,4783,FAIL: slack; electrical (1 pin); clocks slew at TT; ir 2.49%; drc from the 1.088 um M7 straps; shift 53.0 mW 0.458%

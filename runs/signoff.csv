@@ -25,3 +25,29 @@ mcx_partition,setup_slack_ns,0.067339
 mcx_partition,synth_cells,19464
 mcx_partition,timed_endpoints,29505
 mcx_partition,wire_length_um,195959
+mcx_top,bench_collisions,321
+mcx_top,bench_copy_rate,32
+mcx_top,bench_crossing_aborted,6
+mcx_top,bench_crossing_stopped,1
+mcx_top,bench_crossing_trst_runs,1
+mcx_top,bench_cycles,600
+mcx_top,bench_header_rate,1
+mcx_top,bench_latency_edges,11
+mcx_top,bench_optional_headers,156
+mcx_top,bench_reissued,32
+mcx_top,bench_shift_end_ns,3066
+mcx_top,bench_shift_start_ns,66
+mcx_top,bench_strays,1393
+mcx_top,cell_area_um2,4783.01
+mcx_top,core_area_um2,150096
+mcx_top,die_area_um2,150918
+mcx_top,excepted_endpoints,13292
+mcx_top,exceptions,16
+mcx_top,hold_slack_ns,-0.033153
+mcx_top,max_delays_ns,11
+mcx_top,period_ns,1
+mcx_top,power_mw,278.153
+mcx_top,setup_slack_ns,-0.005757
+mcx_top,synth_cells,14306
+mcx_top,timed_endpoints,24087
+mcx_top,wire_length_um,566554

@@ -25,7 +25,7 @@ Two flow faults were found on the way, before the run:
 
 Causes and fixes for the next run:
 
-* GDS: KLayout read the partition, whose LEF names a FOREIGN cell, as that empty cell and lost its outline, so the mirrored south row was flipped about its origin and lay below its places, over the south port band. That gave the lvs fault and most of the drc markers (ACTIVE.FIN.EX.1, ACTIVE.S.1 and others near y = 0). The merge now builds every macro from its LEF. The partition's own GDS came out the same with either setting (44,835 fill, decap and RAM instances compared).
+* GDS: KLayout read the partition, whose LEF names a FOREIGN cell, as that empty cell and lost its outline, so the mirrored south row was flipped about its origin and lay below its places, over the south port band. That gave the lvs fault and most of the drc markers (ACTIVE.FIN.EX.1, ACTIVE.S.1 and others near y = 0). Building the macros from their LEF did not help, since the partition's LEF has no shape on a mapped layer, so the merge now places each partition instance from the outline that its LEF's SIZE gives. The partition's own GDS, whose fill, decap and RAM cells the reader places from their LEF sizes, came out the same either way (44,835 instances compared).
 * VSS drop: the top row had no via stacks over its east 70 um, because the egress pins on M5 reach 0.384 um into the die above it. The rows now keep two rows clear of the north and south edges. VDD: the M7 straps over the partitions are doubled to 1.088 um.
 * Scan enable: the modes hold ``scan_en`` by case analysis, so repairs left its tree alone and a later move put one of its buffers 45 um from its loads. The tree is now repaired with ``-case_ports`` after the clock tree and in the routed repair.
 * Setup: the window match subtracted the 62-bit base and then shifted the difference by the index position, 1,054 ps of logic at SS. The RTL now shifts the address and the base separately and subtracts six bits, with the borrow from the bits below the position compared in parallel. The unit test of the window compares every group with the 64-bit definition, and fails on the RTL without the borrow or without the mask above position 58. The AHB and ingress port paths (-102 ps) carry hold padding for the 120 ps between early and late clock at 5% OCV on an 820 ps tree, with no common path to remove it; the hold margins of the repairs are cut from 15 and 10 ps to 5 and 3 ps.

@@ -1,0 +1,28 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 6dab92c, the window match with the group taken from the shifted address and base. From here an RTL change needs a reason from a sign-off report, a review row or a failing test, and is recorded with that reason in the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - registers
+     - placed cells
+     - placed cell area
+     - outline
+   * - ``mcx_partition``
+     - 19,464
+     - 6,363
+     - 26,861
+     - 4,279 um2 and 4,365 um2 of RAMs
+     - 180.36 x 90.18 um, 54.74% of the 15,974 um2 core
+   * - ``mcx_top``
+     - 14,306
+     - 2,746
+     - 42,077
+     - 4,783 um2
+     - 760.48 x 198.45 um with the eight partitions
+
+The partition's outline was set in run partition-01 from its placed cell area after hold repair and has not changed since; the figures above are from run partition-07. The top's figures are from run top-04. Coverage at the freeze is 99.4% of lines and 99.3% of branches in the partition and 99.7% and 99.4% in the top, and every mutant of the sign-off draw is caught at the top.
