@@ -160,8 +160,8 @@ place: $(PB)/9_place.odb $(PB)/9_place_timing.rpt
 	@sed -n '1,5p' $(PB)/9_place_timing.rpt
 cts: $(PB)/11_cts_repair.odb
 route: $(PB)/13_detail_route.odb
-final: $(PB)/final/$(PARTITION_TOP).def $(PB)/final/$(PARTITION_TOP).gds \
-  $(foreach master,fakeram7_64x256 fakeregfile_64x64,$(PB)/ram/$(master).lib)
+PARTITION_RAM_VIEWS := $(foreach master,fakeram7_64x256 fakeregfile_64x64,$(PB)/ram/$(master).lib)
+final: $(PB)/final/$(PARTITION_TOP).def $(PB)/final/$(PARTITION_TOP).gds $(PARTITION_RAM_VIEWS)
 views: $(PB)/views/$(PARTITION_TOP).lef $(foreach corner,ss tt ff,$(PB)/views/$(PARTITION_TOP)_$(corner).lib)
 picture: $(PB)/final/$(PARTITION_TOP).png
 partition: final views picture
@@ -187,7 +187,8 @@ check-partition: $(PB)/9_place.odb
 	$(call layout,flow/partition/check.tcl,$(PB)/check.log)
 	@tail -1 $(PB)/check.log
 
-ci-partition: place check-partition check-floorplan check-floorplan-bad
+# The early sign-off run that follows reads the RAMs' sign-off views too.
+ci-partition: place check-partition check-floorplan check-floorplan-bad $(PARTITION_RAM_VIEWS)
 
 # SIGN-OFF
 # The whole run judges the functional workload. The shift-mode run adds power and drop while every
