@@ -44,16 +44,29 @@ set_load 5 [all_outputs]
 set fabric [at_mean_arrival clk]
 set spine_inputs [get_ports {bc_valid bc_sequence_only bc_group[*] bc_hdr[*] bc_ptr[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] bist_start}]
 set spine_outputs [get_ports {bc_hold done_valid done_slot[*] cfg_ack cfg_rdata[*] bist_done bist_fail err}]
+# The outputs are held to 650 ps before the next edge rather than 500, and drive 12 fF, the top's
+# wire to its first buffer: the returns of the far partitions reach the top's return registers by
+# the head through some 570 ps of the top's wire (run top-04: done_slot and cfg_ack from partitions
+# 3 and 7 missed setup there by up to 6 ps, with 160 ps of this partition's budget left unused).
 set_input_delay {*}$fabric -max 500 $spine_inputs
 set_input_delay {*}$fabric -min 0 $spine_inputs
-set_output_delay {*}$fabric -max 500 $spine_outputs
+set_output_delay {*}$fabric -max 650 $spine_outputs
 set_output_delay {*}$fabric -min 0 $spine_outputs
+set_load 12 $spine_outputs
 
 # EGRESS AND RELEASE INTERFACE ON CLK
+# The outer inputs come straight from the top's ports, whose budget is taken at the top's registers.
+# The partition's registers are clocked through some 0.8 ns of the top's tree, so at 5% OCV an early
+# top reference and a late partition clock stand up to about 80 ps apart at SS, with no common path
+# to take back. These inputs are therefore held against an arrival 50 ps ahead of the partition's
+# own clock: the hold delay sits inside the partition, on the short paths alone, rather than on the
+# top's wire to the pin, where it would cost the long paths their setup (run top-04: eg_ready missed
+# hold by up to 33 ps at SS with 0 to 27 ps of setup slack left). At 60 ps the RAM read enables,
+# whose paths from eg_ready are both the longest and hold-padded for the RAM, kept 9 ps of setup.
 set outer_inputs [get_ports {eg_ready[*] rel_valid[*] rel_slot[*]}]
 set outer_outputs [get_ports {eg_valid[*] eg_data[*]}]
 set_input_delay {*}$fabric -max 480 $outer_inputs
-set_input_delay {*}$fabric -min 0 $outer_inputs
+set_input_delay {*}$fabric -min -50 $outer_inputs
 set_output_delay {*}$fabric -max 480 $outer_outputs
 set_output_delay {*}$fabric -min 0 $outer_outputs
 

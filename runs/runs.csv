@@ -8,3 +8,4 @@ partition-06-signoff-open,partition,signoff,0.0429,0,0.0128,0,0,4232,OPEN: cross
 partition-07-signoff-pass,partition,signoff,0.0673,0,0.0098,0,0,4279,PASS in both modes; shift power 6.14 mW and drop 0.061%
 top-03-first-signoff,top,signoff,-0.1080,-6.175,0.0054,0,,4671,FAIL: structure; crossings; ir 9.29%; drc and lvs from the merge; slack; clocks; electrical; levels
 top-04-signoff,top,signoff,-0.0058,-0.029,-0.0332,0,52606,4783,FAIL: slack; electrical (1 pin); clocks slew at TT; ir 2.49%; drc from the 1.088 um M7 straps; shift 53.0 mW 0.458%
+partition-08-outer-hold-budget,partition,signoff,0.0171,0,0.0110,0,0,4350,all checks but record passed; slack figures renewed; outer inputs held 50 ps ahead, spine outputs at 650 ps and 12 fF

@@ -17,11 +17,11 @@ mcx_partition,core_area_um2,15973.8
 mcx_partition,die_area_um2,16264.9
 mcx_partition,excepted_endpoints,11810
 mcx_partition,exceptions,11
-mcx_partition,hold_slack_ns,0.009789
+mcx_partition,hold_slack_ns,0.010963
 mcx_partition,max_delays_ns,11
 mcx_partition,period_ns,1
 mcx_partition,power_mw,33.6781
-mcx_partition,setup_slack_ns,0.067339
+mcx_partition,setup_slack_ns,0.017137
 mcx_partition,synth_cells,19464
 mcx_partition,timed_endpoints,29505
 mcx_partition,wire_length_um,195959
