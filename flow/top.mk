@@ -64,8 +64,8 @@ $(eval $(call top_stage,8_cts,$(TB)/7_place.odb,$(TB)/8_cts.odb,$(TOP_SDC) $(TOP
 $(eval $(call top_stage,9_cts_repair,$(TB)/8_cts.odb,$(TB)/9_cts_repair.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stage,10_global_route,$(TB)/9_cts_repair.odb,$(TB)/10_global_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stage,11_detail_route,$(TB)/10_global_route.odb,$(TB)/11_detail_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
-$(eval $(call top_stage,12_eco,$(TB)/11_detail_route.odb,$(TB)/12_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
-$(eval $(call top_stage,13_hold_eco,$(TB)/12_eco.odb,$(TB)/13_hold_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
+$(eval $(call top_stage,12_eco,$(TB)/11_detail_route.odb,$(TB)/12_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl))
+$(eval $(call top_stage,13_hold_eco,$(TB)/12_eco.odb,$(TB)/13_hold_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl))
 $(eval $(call top_stage,14_final,$(TB)/13_hold_eco.odb,$(TB)/final/$(TOP_TOP).def,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 
 $(TB)/power_sources.toml $(TB)/bumps.txt: $(TB)/3_grid.odb ;
@@ -151,7 +151,7 @@ top: top-final top-views top-picture
 # SIGN-OFF
 .PHONY: signoff-top signoff-top-shift
 signoff-top: top
-	signoff run signoff/mcx_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mcx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-shift: top
 	signoff run signoff/mcx_top_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift

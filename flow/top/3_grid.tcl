@@ -12,15 +12,34 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 STRAP PAIRS
+# The drop analysis draws each partition's current at the middle of the partition, on each of its
+# M6 supply straps. With the straps of run top-04, VDD at 10.8 um and VSS half a pitch from it, that
+# middle lay up to 5 um of thin M6 from the nearest strap of one net or the other, and the drop there
+# set the figure (2.49% at partition 0, against 0.75% where a strap crossed the middle). So the M7
+# straps stand in VDD and VSS pairs, a narrow gap apart, at a pitch that puts a pair astride the
+# middle of every partition column.
+set centres [lsort -real -unique [lmap inst [partitions] {
+  set box [$inst getBBox]
+  format %.4f [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+}]]
+set span [expr {[lindex $centres end] - [lindex $centres 0]}]
+set pitch_units [expr {round($span / $m7_strap_pitch)}]
+set m7_pair_pitch [microns [database_units [expr {$span / $pitch_units}]]]
+# The grid places a strap's centre line at the offset.
+set first_vdd [expr {[lindex $centres 0] - $m7_pair_gap / 2 - $m7_strap_width / 2}]
+set m7_pair_offset [expr {$first_vdd - floor($first_vdd / $m7_pair_pitch) * $m7_pair_pitch}]
+puts [format "M7 pairs: pitch %.4f um, offset %.4f um, partition middles %s" $m7_pair_pitch $m7_pair_offset $centres]
+
 # CORE GRID
 # Rails in the head, the spine and the port bands, joined straight to the M7 straps by via stacks.
 # The M7 pairs cross the whole die, over the partitions too, and M8 and M9 form a dense mesh that
-# only the bumps feed. Each strap net alternates VDD and VSS at half the pitch.
+# only the bumps feed. M8 and M9 alternate VDD and VSS at half the pitch.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_pair_pitch \
+  -spacing $m7_pair_gap -offset $m7_pair_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -pitch $mesh_strap_pitch \
   -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -pitch $mesh_strap_pitch \
@@ -42,6 +61,36 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Each partition's middle must lie in the gap of a pair, within a quarter of the gap of its centre.
+proc m7_straps {net} {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      lappend found [list [microns [$wire xMin]] [microns [$wire xMax]]]
+    }
+  }
+  return $found
+}
+set vdd_straps [m7_straps VDD]
+set vss_straps [m7_straps VSS]
+foreach centre $centres {
+  set gap_low ""
+  set gap_high ""
+  foreach strap $vdd_straps {
+    lassign $strap low high
+    if {$high <= $centre && $centre - $high < $m7_pair_gap} { set gap_low $high }
+  }
+  foreach strap $vss_straps {
+    lassign $strap low high
+    if {$low >= $centre && $low - $centre < $m7_pair_gap} { set gap_high $low }
+  }
+  if {$gap_low eq "" || $gap_high eq ""} { error "no M7 pair stands astride the partition middle at $centre um" }
+  set error [expr {abs(($gap_low + $gap_high) / 2 - $centre)}]
+  if {$error > $m7_pair_gap / 4} { error [format "the M7 pair at %.3f um is %.3f um off its partition's middle" $centre $error] }
+  puts [format "M7 pair %.3f to %.3f um astride the partition middle at %.3f um" $gap_low $gap_high $centre]
+}
 
 # BUMPS
 # A 50 um array centred on the die, VDD and VSS in a checkerboard. Each bump feeds the M9 straps of

@@ -34,11 +34,25 @@ proc partitions {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
-    set net [[$inst findITerm "eg_valid\[0\]"] getNet]
+    # The pin's net reaches its port straight, or through the port's buffer once one is in.
+    set nets [list [[$inst findITerm "eg_valid\[0\]"] getNet]]
     set index ""
-    foreach bterm [$net getBTerms] {
-      regexp {^eg_valid\[([0-9]+)\]$} [$bterm getName] -> port
-      set index [expr {$port / 4}]
+    for {set depth 0} {$depth < 3 && $index eq ""} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if {[regexp {^eg_valid\[([0-9]+)\]$} [$bterm getName] -> port]} { set index [expr {$port / 4}] }
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[[$load getMaster] isBlock]} continue
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+      set nets $next
     }
     if {$index eq ""} { error "[$inst getName] drives no eg_valid port" }
     dict set found $index $inst

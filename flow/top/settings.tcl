@@ -57,8 +57,9 @@ set row_min_width 6.0
 # POWER GRID
 set rail_width 0.018
 set m7_strap_width 0.544  ;# M7.W.2 allows 0.64 um at most; 1.088 um in run top-04 broke it
-set m7_strap_pitch 10.8
-set mesh_strap_width 1.6
+set m7_strap_pitch 10.8     ;# about the pitch of a VDD and VSS pair, which the grid fits to the partitions
+set m7_pair_gap 0.3        ;# between the two straps of a pair, astride each partition's middle
+set mesh_strap_width 1.9  ;# M8 and M9 allow 2.0 um and want 1.0 um beside a wide strap; at 1.6 VDD dropped 1.78% (run top-05)
 set mesh_strap_pitch 6.0
 set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
@@ -86,7 +87,7 @@ set scan_excluded {u_tap.* *.stage_q*}
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_max_skew 25
-set clock_max_sink_slew 75  ;# ps at SS, aimed at 4/5 of it; one leaf reached 60.2 ps at TT against the 60 ps limit
+set clock_max_sink_slew 60  ;# ps at SS; at 75, 34 register clock pins reached 63.9 ps at TT against the 60 ps limit (run top-04)
 set clock_gate_cell ICGx3
 set balance_cell BUFx2_ASAP7_75t_R
 set balance_rounds 8
@@ -107,6 +108,11 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}  ;# ohm per square, from the extractio
 
 # ECO
 set routed_hold_margin 3
+set clock_trim_step 10  ;# ps: a partition's clock is trimmed while its outputs stand this much below its inputs
+set clock_trim_goal 40  ;# ps of output setup slack beyond which a partition's clock is left alone
+set clock_trim_hold_reserve 30  ;# ps of hold slack that a trim leaves on the side that it takes from
+set clock_delay_cell_delay 25  ;# ps of one balance buffer at SS, by which a delayed partition's clock moves
 set hold_eco_cell BUFx2_ASAP7_75t_R
+set hold_eco_margin 2  ;# ps of hold slack below which an end gets delay buffers
 set hold_eco_cell_delay 30  ;# ps of one delay buffer at SS, taken from the setup slack
 set hold_eco_setup_reserve 20  ;# ps of setup slack that the delay buffers leave

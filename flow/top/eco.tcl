@@ -1,0 +1,77 @@
+# Procedures of the ECOs on the routed database: the clock trims and the routing of what they add.
+
+# Worst setup slack of a partition on each side, in ps at func SS: into its data inputs, which a
+# later partition clock helps, and out of its outputs into the top, which an earlier one helps. Then
+# the worst hold slack on each side at SS and FF, which the same moves take from in turn.
+proc partition_side_slacks {inst} {
+  set name [get_full_name $inst]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $name/*] {
+    set port [get_property $pin lib_pin_name]
+    if {[regexp {^(clk|scan_clk|rst_n|test_mode|scan_en|scan_in.*|scan_out.*)$} $port]} continue
+    if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+  }
+  set into [worst_slack_of max func_SS -to $inputs]
+  set out [worst_slack_of max func_SS -through $outputs]
+  set out_hold [expr {min([worst_slack_of min func_SS -through $outputs], [worst_slack_of min func_FF -through $outputs])}]
+  set into_hold [expr {min([worst_slack_of min func_SS -to $inputs], [worst_slack_of min func_FF -to $inputs])}]
+  list $into $out $out_hold $into_hold
+}
+
+# Worst slack in ps of the paths that the arguments select, in one scene.
+proc worst_slack_of {delay scene args} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# The balance buffers ahead of a partition's clk pin, nearest the pin first.
+proc balance_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Opens an ECO: the fillers come out, global routing follows the edits, and every placed cell is
+# locked, so that only new cells move in the detailed placement that ends it.
+proc begin_eco {} {
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+
+# Places the new cells, routes afresh the nets that lost a load to a new buffer and the new nets,
+# puts the fillers back and extracts.
+proc finish_eco {touched report} {
+  global decap_cells filler_cells min_routing_layer max_routing_layer platform
+  set block [ord::get_db_block]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  filler_placement [concat $decap_cells $filler_cells]
+  global_connect
+  detailed_route -output_drc $report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
