@@ -194,10 +194,12 @@ ci-partition: place check-partition check-floorplan check-floorplan-bad $(PARTIT
 # The whole run judges the functional workload. The shift-mode run adds power and drop while every
 # chain shifts, in a folder of its own.
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-partition signoff-partition-shift
 signoff-partition: partition
-	signoff run signoff/mcx_partition.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mcx_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-partition-shift: partition
 	signoff run signoff/mcx_partition_shift.toml --only power,ir -j $(SIGNOFF_CORES) \
