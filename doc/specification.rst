@@ -180,13 +180,14 @@ Power and IR drop
 
 The worst functional workload is back-to-back writes to a group with all 32 members, every queue written and read each cycle. The RAMs are taken at the requirement's figures per instance (64x256 at 3.5 mW, 64x64 at 2.0 mW at full rate, 0.2 mW idle), not from their Liberty. These figures rest on abstract models and are estimates.
 
-Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh, and M7 straps (0.544 um every 10.8 um, one pair of VDD and VSS, since the kit allows M7 no wider than 0.64 um) over the partitions drop onto their M6 pins. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
+Drop is checked at 1.25 times the workload's power, so the 3% limit is 2.4% at the workload's power. It is shared: 0.6% inside a partition, from its M6 pins, and 1.8% in the top, from the bumps to the partition pins. Bumps stand on a 50 um array, VDD and VSS alternating, each feeding the M9 straps under it. M8 and M9 form a dense mesh (1.9 um straps, a VDD and a VSS strap every 6 um), and M7 straps over the partitions drop onto their M6 pins. The M7 straps are 0.544 um wide, since the kit allows M7 no wider than 0.64 um, and stand in VDD and VSS pairs 0.3 um apart, about every 10.9 um, at a pitch that puts a pair astride the middle of every partition. The drop analysis draws a partition's current at its middle on each M6 strap, and with VDD and VSS half a pitch apart that point lay up to 5 um of thin M6 from a strap of one net or the other. In shift mode every chain shifts random data at 100 MHz with the RAMs idle.
 
 Timing budgets
 --------------
 
 * Top ports: 500 ps input delay on ``in_*`` and ``ahb_*``, 450 ps on ``rel_*`` and ``eg_ready``, 450 ps output delay on ``eg_valid`` and ``eg_data``, 500 ps on ``in_ready``, ``free_*`` and the AHB outputs. Test and interrupt ports get half their clock's period.
-* Partition spine ports are registered on both sides and get 500 ps each way. Outer ports get the top's budget plus 30 ps for the top's port buffer and wire.
+* Partition spine ports are registered on both sides and get 500 ps each way, except that the partition's spine outputs are held to 650 ps, with the top's 12 fF of wire as their load: the returns of the far partitions cross some 570 ps of the top's wire to their return registers by the head.
+* Outer ports get the top's budget plus 30 ps for the top's port buffer and wire. Their hold is met against an arrival 50 ps ahead of the partition's clock. The top's reference register and a partition's registers are clocked through different branches of a tree of about 0.85 ns, so at 5% OCV an early reference and a late partition clock stand far apart with no common path to take back, and the hold delay must sit inside the partition, on its short paths, where it costs the long ones no setup.
 * Uncertainty 30 ps for setup and 8 ps for hold on every clock, 5% OCV, and 10% on the RAMs, which have a typical view only.
 * SLVT cells at most 25% of the cells.
 
