@@ -192,6 +192,35 @@ module mcx_tb;
   always @(posedge scan_clk2) if (shift_data_on) shift_data(2);
   always @(posedge scan_clk3) if (shift_data_on) shift_data(3);
 
+  // CAPTURE EDGES
+  // While capture_check is set, the egress valid of a port may change only while its partition's
+  // shift phase is high, that is at a rising edge of that phase.
+  bit          capture_check;
+  logic [31:0] capture_valid;
+  int          capture_changes;
+
+  function automatic logic phase_level(int phase);
+    case (phase)
+      0: return scan_clk0;
+      1: return scan_clk1;
+      2: return scan_clk2;
+      default: return scan_clk3;
+    endcase
+  endfunction
+
+  always @(eg_valid) begin
+    if (capture_check) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (eg_valid[p] !== capture_valid[p]) begin
+          capture_changes++;
+          if (phase_level((p / 4) % 4) !== 1'b1)
+            fail($sformatf("test_mode: eg_valid[%0d] changed to %b at %0t with scan_clk%0d low", p, eg_valid[p], $realtime, (p / 4) % 4));
+        end
+      end
+    end
+    capture_valid = eg_valid;
+  end
+
   always @(posedge clk) edge_count++;
 
   // ERRORS
@@ -572,6 +601,9 @@ module mcx_tb;
     scan_en = 1'b0;
     scan_in = '0;
     shift_data_on = 0;
+    capture_check = 0;
+    capture_valid = '0;
+    capture_changes = 0;
     started = 0;
     scan_clocks_on = 0;
     edge_count = 0;

@@ -199,13 +199,22 @@ task automatic test_ordering();
   configure_group(4, 32'h0000_00F0);         // partition 1
   configure_group(6, 32'h0000_0000);
   configure_group(8, 32'hFFFF_FFFF);
-  set_group_enable(64'h0000_0000_0000_015E);
+  configure_group(5, 32'h8888_8888);         // local port 3 of every partition
+  set_group_enable(64'h0000_0000_0000_017E);
   egress.set_ready(100);
   egress.release_delay_min = 1;
   egress.release_delay_max = 8;
 
   // first write of each ingress port after reset
   first_writes("after reset");
+
+  // the same sequence again from every ingress port, refused by every entry of every port
+  refused = model.order_refused;
+  for (int i = 0; i < INGRESS; i++) send_group(3, i, (int'(ingress.next_sequence[i]) + 1023) % 1024);
+  wait_sent();
+  wait_quiet();
+  if (model.order_refused != refused + INGRESS * PORTS)
+    fail($sformatf("repeated first writes: %0d copies refused, expected %0d", model.order_refused - refused, INGRESS * PORTS));
 
   // 600 writes outside the window, then one to port 9
   refused = model.order_refused;
@@ -233,6 +242,18 @@ task automatic test_ordering();
   wait_sent();
   wait_quiet();
   if (model.order_refused != refused + 3) fail($sformatf("ordering: %0d copies refused, expected 3", model.order_refused - refused));
+
+  // refusals at local port 3, relative to the next sequence b of ingress port 12
+  refused = model.order_refused;
+  base = int'(ingress.next_sequence[12]);
+  send_group(5, 12, base);
+  send_group(5, 12, base);                   // d = 0
+  send_group(5, 12, (base + 700) % 1024);    // d = 700
+  send_group(5, 12, (base + 1) % 1024);
+  wait_sent();
+  wait_quiet();
+  if (model.order_refused != refused + 2 * PARTITIONS)
+    fail($sformatf("ordering at local port 3: %0d copies refused, expected %0d", model.order_refused - refused, 2 * PARTITIONS));
   check_counters("ordering");
 
   // latency from the ingress handshake to eg_valid
@@ -280,6 +301,7 @@ endtask
 
 // SLOTS
 task automatic test_slots();
+  localparam int BACKLOG_CYCLES = 600;
   longint collisions_start;
 
   max_cycles = 26000;
@@ -323,7 +345,9 @@ task automatic test_slots();
 
   // Held returns given back together. Two ports per partition finish a slot each per cycle,
   // while headers without members finish one more, so done-pending slots gather in every bank
-  // at once. Every free must still come within its bound.
+  // at once. Ingress then keeps one header without members coming every cycle, which matches the
+  // rate at which a partition sends done, so the backlog stays in every bank. Every free must still
+  // come within its bound, which a slot skipped at each turn of its bank would miss.
   ingress.stop();
   wait_quiet();
   egress.stray_percent = 0;
@@ -343,7 +367,7 @@ task automatic test_slots();
   ingress.outside_percent = 0;
   ingress.rate_percent = 100;
   egress.hold_returns('0);
-  cycles(40);
+  cycles(BACKLOG_CYCLES);
   ingress.stop();
   wait_quiet(1000);
   drain("slots");
@@ -498,6 +522,36 @@ task automatic check_tap_status(logic [17:0] expected, string what);
   if (status !== expected) fail($sformatf("%s: BIST_STATUS %h, expected %h", what, status, expected));
 endtask
 
+// March C- makes 10 operations on each of the 64 words, and the single-port overlay RAM takes one
+// per cycle, so a partition stays in the running state for at least 640 cycles. The edge before the
+// last read that still shows waiting is earlier than the start, and the edge after the first read
+// that shows held is later than the end.
+task automatic check_bist_length(int partition);
+  localparam int MARCH_CYCLES = 10 * 64;
+  logic [31:0] data;
+  longint issued;
+  longint last_waiting;
+  bit running_seen;
+
+  last_waiting = edge_count;
+  running_seen = 0;
+  do begin
+    issued = edge_count;
+    ahb_read(partition_address(partition, R_PART_STATUS), data);
+    if (data[1:0] == 2'd1) last_waiting = issued;
+    if (data[1:0] == 2'd2) running_seen = 1;
+    if (edge_count - last_waiting > 20000) begin
+      fail($sformatf("edge %0d: BIST of partition %0d not held, PART_STATUS %h", edge_count, partition, data));
+      finish_run();
+    end
+  end while (data[1:0] != 2'd3);
+  $display("NOTE BIST of partition %0d: running for at most %0d edges", partition, edge_count - last_waiting);
+  if (!running_seen) fail($sformatf("BIST of partition %0d: running state never read", partition));
+  if (edge_count - last_waiting < MARCH_CYCLES)
+    fail($sformatf("BIST of partition %0d: waiting to held in %0d edges, a March C- run takes at least %0d",
+                   partition, edge_count - last_waiting, MARCH_CYCLES));
+endtask
+
 task automatic test_bist();
   logic [31:0] data;
   int waited;
@@ -534,6 +588,7 @@ task automatic test_bist();
   if (data[7:0] != 8'hFF) fail($sformatf("BIST: STATUS %h while the partitions wait, expected every hold", data));
   egress.stalled[5] = 0;
   egress.hold_returns('0);
+  check_bist_length(1);
   wait_bist_done();
   if (model.expected[5].size() != 0) fail("BIST: port 5 copies not delivered");
   for (int p = 0; p < PARTITIONS; p++) expect_read(partition_address(p, R_PART_STATUS), 32'hB, "PART_STATUS after BIST", 32'hF);
@@ -629,7 +684,23 @@ task automatic scan_reset();
   started = 0;
   in_valid = 1'b0;
   rel_valid = '0;
+  eg_ready = '0;
   test_mode = 1'b1;
+
+  // Capture on the shift phases. eg_ready rises 1 ns after an edge of phase 0, and each port's copy
+  // must then leave at a rising edge of its own partition's phase.
+  repeat (2) @(posedge scan_clk0);
+  #1ns;
+  capture_changes = 0;
+  capture_check = 1;
+  eg_ready = '1;
+  #(4 * SHIFT_PERIOD);
+  capture_check = 0;
+  if (eg_valid !== '0 || capture_changes != PORTS)
+    fail($sformatf("test_mode: eg_valid %h after four shift periods with eg_ready high, %0d ports changed",
+                   eg_valid, capture_changes));
+  eg_ready = '0;
+
   #20ns;
   rst_n = 1'b0;
   #20ns;
