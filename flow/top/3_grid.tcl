@@ -45,10 +45,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_strap_width -pitch $mesh_strap_
 add_pdn_stripe -grid core -layer M9 -width $mesh_strap_width -pitch $mesh_strap_pitch \
   -spacing [expr {$mesh_strap_pitch / 2 - $mesh_strap_width}] -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
 
 # pdngen's default cuts above M6 stand closer than the kit's rules allow (V6 and V8 spacing), so
-# every connection above M6 gets its own cut pitch, in the partition grid too.
+# every connection through V6 and above gets its own cut pitch, the rails' via stacks and the
+# partition grid too. Without it the stacks under the M7 straps gave 22,840 V6 spacing markers.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

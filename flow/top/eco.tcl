@@ -45,12 +45,18 @@ proc balance_chain {inst} {
 }
 
 # Opens an ECO: the fillers come out, global routing follows the edits, and every placed cell is
-# locked, so that only new cells move in the detailed placement that ends it.
+# locked, so that only new cells move in the detailed placement that ends it. Only these cells are
+# placed again afterwards: the taps stay locked, or a later legalization moves them out of their
+# rows' ends (431 of them in one build, which left 172 n-wells without a tap).
 proc begin_eco {} {
+  global eco_locked
   remove_fillers
   global_route -start_incremental
+  set eco_locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend eco_locked $inst
   }
 }
 
@@ -59,10 +65,9 @@ proc begin_eco {} {
 proc finish_eco {touched report} {
   global decap_cells filler_cells min_routing_layer max_routing_layer platform
   set block [ord::get_db_block]
+  global eco_locked
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+  foreach inst $eco_locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
   foreach name [lsort -unique $touched] {
     set wire [[$block findNet $name] getWire]
