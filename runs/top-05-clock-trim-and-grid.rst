@@ -22,6 +22,9 @@ Timing. The partitions' window on ``eg_ready`` is now about 85 ps wider (run par
    * - after the partition clock delays and a second repair
      - +2.2 ps
      - +3.1 ps
+   * - the same layout, sign-off
+     - +0.2 ps
+     - -2.5 ps
 
 Sign-off on this layout:
 
