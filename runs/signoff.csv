@@ -12,7 +12,7 @@ mcx_partition,bench_reissued,32
 mcx_partition,bench_shift_end_ns,3066
 mcx_partition,bench_shift_start_ns,66
 mcx_partition,bench_strays,1393
-mcx_partition,cell_area_um2,4279.48
+mcx_partition,cell_area_um2,4349.71
 mcx_partition,core_area_um2,15973.8
 mcx_partition,die_area_um2,16264.9
 mcx_partition,excepted_endpoints,11810
@@ -20,11 +20,11 @@ mcx_partition,exceptions,11
 mcx_partition,hold_slack_ns,0.010963
 mcx_partition,max_delays_ns,11
 mcx_partition,period_ns,1
-mcx_partition,power_mw,33.6781
+mcx_partition,power_mw,33.5953
 mcx_partition,setup_slack_ns,0.017137
-mcx_partition,synth_cells,19464
+mcx_partition,synth_cells,19222
 mcx_partition,timed_endpoints,29505
-mcx_partition,wire_length_um,195959
+mcx_partition,wire_length_um,198253
 mcx_top,bench_collisions,321
 mcx_top,bench_copy_rate,32
 mcx_top,bench_crossing_aborted,6
@@ -38,16 +38,16 @@ mcx_top,bench_reissued,32
 mcx_top,bench_shift_end_ns,3066
 mcx_top,bench_shift_start_ns,66
 mcx_top,bench_strays,1393
-mcx_top,cell_area_um2,4783.01
+mcx_top,cell_area_um2,4960.01
 mcx_top,core_area_um2,150096
 mcx_top,die_area_um2,150918
 mcx_top,excepted_endpoints,13292
 mcx_top,exceptions,16
-mcx_top,hold_slack_ns,-0.033153
+mcx_top,hold_slack_ns,0.001566
 mcx_top,max_delays_ns,11
 mcx_top,period_ns,1
-mcx_top,power_mw,278.153
-mcx_top,setup_slack_ns,-0.005757
-mcx_top,synth_cells,14306
+mcx_top,power_mw,277.642
+mcx_top,setup_slack_ns,-0.000513
+mcx_top,synth_cells,14372
 mcx_top,timed_endpoints,24087
-mcx_top,wire_length_um,566554
+mcx_top,wire_length_um,550123

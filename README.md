@@ -6,44 +6,45 @@ donaghadee-mcx is the multicast write address expansion unit of a 32-port CXL 2.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs `mcx_partition` (run partition-07) and `mcx_top` (run top-04), the shift-mode runs `mcx_partition-shift` and `mcx_top-shift`, and the project's own checks, all on the layouts built from commit 03b17cb (the top at 1.088 um M7 straps, which the next commit takes back to 0.544 um). The run records are in `runs/`, and `runs/signoff.csv` holds every figure that the recorded runs gave.
+Figures are from `make signoff` run on a clean checkout of commit d9c2215 (run top-06): the whole sign-off runs `mcx_partition` and `mcx_top`, the shift-mode runs `mcx_partition-shift` and `mcx_top-shift`, and the project's own checks. The partition's figures equal those of run partition-08. The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
 
 | target | required | partition | top | source |
 | --- | --- | --- | --- | --- |
-| fabric clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, setup slack at least 0 | +67.3 ps | -5.8 ps (9 ends, partition 7 to the spine) | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | at least 0 | +9.8 ps | -33.2 ps at SS, -6.3 ps at FF (27 `eg_ready` ends) | sign-off `slack` |
-| shift mode, four phases at 100 MHz | setup and hold at least 0 | +247 ps, +9.8 ps | +92.7 ps, -0.02 ps (1 end) | sign-off `slack` |
-| flat timing across the levels, both modes, SS and FF | at least 0 | | +6.4 ps setup at SS, +3.2 ps hold at FF | `make flat-timing` |
+| fabric clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, setup slack at least 0 | +17.1 ps | -0.5 ps (1 end, an AHB address input) | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +37.4 ps, +11.0 ps | +19.0 ps, +1.6 ps | sign-off `slack` |
+| shift mode, four phases at 100 MHz | setup at SS and hold at FF at least 0 | +279.6 ps, +14.7 ps | +70.5 ps, +5.3 ps | sign-off `slack` |
+| flat timing across the levels, both modes, SS and FF | at least 0 | | +0.6 ps setup at SS, +8.0 ps hold at FF | `make flat-timing` |
 | throughput | 1 header and 32 copies a cycle | 1.000 and 32.000 | | bench `workload` |
 | latency, header to every member's queue | at most 10 cycles | 9 cycles | | bench `workload` |
-| SLVT share of cells | at most 25% | 0.6% | 9.4% (block 2.1%) | `make check-targets` |
-| partition outline and utilization | 2:1 at 54% | 180.36 x 90.18 um, 54.74% | | sign-off `placement` |
+| SLVT share of cells | at most 25% | 2.9% | 18.7% (block 5.4%) | `make check-targets` |
+| partition outline and utilization | 2:1 at 54% | 180.36 x 90.18 um, 55.18% | | `make check-targets` |
 | channels between partitions | at most 10 um | | 5 um, spine 10 um | `make check-targets` |
-| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | func 0.478%, shift 0.061% at 1.0 times | top 2.49% (VDD), 2.26% (VSS) against its 1.8% share; total 3.58% func, 0.63% shift | sign-off `ir`, `make check-targets` |
-| cells, estimated | about 23,000 a partition and 14,000 in the top | 19,464 synthesized, 26,861 placed | 14,306 synthesized, 42,077 placed | sign-off `size` |
+| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.438% func, 0.07% shift at 1.0 times | top 1.61% (VDD), 1.52% (VSS); total 2.50% func, 0.57% shift | sign-off `ir`, `make check-targets` |
+| clock slew at TT | at most 60 ps | 26.5 ps | 70.6 ps on 54 of 2,746 pins | sign-off `clocks` |
+| cells, estimated | about 23,000 a partition and 14,000 in the top | 19,222 synthesized, 27,772 placed | 14,372 synthesized, 42,365 placed | sign-off `size` |
 | macros | 104 | 13 a partition | 104 in all | sign-off `macros` |
 | coverage | 90% of lines and branches | 99.4%, 99.3% | 99.7%, 99.4% | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 27 and 15 | 30 and 20 | sign-off `mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | 28 and 18 | 30 and 20 | sign-off `mutants` |
 | scan shift, BIST and TAP on the final netlists | pass | 8 chains shift; BIST and TAP runs pass | 36 chains shift; BIST and TAP runs pass | `make scan-sim-top`, sign-off `gatesim` |
-| power at the workload (RAMs at the requirement's figures) | | func 33.68 mW, shift 6.14 mW | func 278.2 mW, shift 53.0 mW | sign-off `power` |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack, clocks (slew at TT), electrical (1 pin), ir, drc | `signoff run` |
+| power at the workload (RAMs at the requirement's figures) | | func 33.60 mW, shift 6.18 mW | func 277.6 mW, shift 53.5 mW | sign-off `power` |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack (one end at -0.5 ps, and a pending row that no longer matched), clocks (slew at TT) | `signoff run` |
 
 ## Status
 
 Closed:
 
-* RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (11 runs), the reference model and the Murphi models (`make model`, 35 runs, no counterexample).
-* The partition passes the whole sign-off run, with both modes timed, and its shift-mode power and drop are within the limits.
-* At the top, structure, crossings, LVS, power, bench, gate-level simulation, coverage, mutants, equivalence, routing and the levels check pass, and shift-mode power and drop are within the limits.
+* RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (11 runs), the reference model and the Murphi models (`make model`, 35 runs, no counterexample). RTL freeze holds since run top-04.
+* The partition passes the whole sign-off run from a clean checkout, both modes timed, with its shift-mode power and drop within the limits.
+* At the top, 27 checks pass, among them structure, crossings, LVS, drc, IR drop in both modes, power, bench, gate-level simulation, coverage, mutants, equivalence, routing and the levels check.
+* `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command and the own checks (run top-06, about 2 hours 20 minutes on 8 cores).
 * GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF and SDC, and the chain descriptions. The own checks (scan shift, four-state reset, flat timing, targets) run on them, and each fails on its bad case.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* Top setup at func SS: -5.8 ps on 9 ends from partition 7's `done` output, and hold on the partitions' `eg_ready` inputs (-33.2 ps at SS, -6.3 ps at FF). The tree was balanced on global-route estimates, which put it about 200 ps later than extraction, so on extracted wires some partitions are clocked well after the top's registers. Balancing on extracted wires, as an ECO of the routed database, is the next step.
-* Top clock slew at TT: 63.9 ps on 34 of 2,746 register clock pins, against 60 ps.
-* Top IR drop: 2.49% on VDD and 2.26% on VSS, against the top's 1.8% share, so the total at 1.25 times the workload is 3.58% in functional mode (shift mode 0.63%). Widening the M7 straps helped little (2.68% to 2.49% on VDD) and broke the kit's M7 width and V6 spacing rules, which is the top's whole drc failure; the flow is back at 0.544 um straps, not yet run through a layout.
-* One pin 0.3 ps over the 320 ps slew limit, and one shift-mode hold end at -0.02 ps.
-* `make signoff` has run here step by step on a kept build folder, not yet once from a clean checkout.
+* Top setup at func SS: -0.5 ps on one AHB address input. The head's AHB and ingress inputs stand within a few ps of a miss at both setup at SS and hold at FF, a window set by the early and late spread of a 0.8 ns tree at 5% OCV between the reference register and the head's registers. Faster flavours on their worst paths took hold at FF under its margin.
+* Top clock slew at TT: 70.6 ps on 54 register clock pins, where a BUFx2 balance buffer drives a BUFx24 leaf buffer. The balance buffers must be sized to the leaf buffers they drive.
+* Partition utilization 55.18% against 54% within 1 point: the outline was sized before the outer inputs' hold budget added about 70 um2 of hold buffers.
+* Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
 
 The locked limits plan 46,000 cells a partition and 28,000 in the top, twice the requirement's 23,000 and 14,000; the project tracks the requirement's figures in its runs and lists the difference in `signoff/pending`.
 
