@@ -42,7 +42,7 @@ Closed:
 Open, each in `signoff/pending` with its figure and cause:
 
 * Top setup at func SS: -0.5 ps on one AHB address input. The head's AHB and ingress inputs stand within a few ps of a miss at both setup at SS and hold at FF, a window set by the early and late spread of a 0.8 ns tree at 5% OCV between the reference register and the head's registers. Faster flavours on their worst paths took hold at FF under its margin.
-* Top clock slew at TT: 70.6 ps on 54 register clock pins, where a BUFx2 balance buffer drives a BUFx24 leaf buffer. The balance buffers must be sized to the leaf buffers they drive.
+* Top clock slew at TT: 70.6 ps on 54 register clock pins, where a BUFx2 balance buffer drives a large leaf buffer. Two trials that resized those balance buffers after the arrival balance left 30 and 33 pins over and the second lost setup (run top-07); the sizing has to go into the balance rounds.
 * Partition utilization 55.18% against 54% within 1 point: the outline was sized before the outer inputs' hold budget added about 70 um2 of hold buffers.
 * Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
 
