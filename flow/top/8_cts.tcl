@@ -35,6 +35,11 @@ set internal_latency [partition_clock_latency $partition_slow_lib]
 puts [format "partition clock tree path %.1f ps" $internal_latency]
 set target ""
 set serial 0
+
+# The buffer right ahead of a leaf buffer of drive 4 or more is a BUFx4f: from a BUFx2, such a leaf
+# buffer took a slow input edge, and 54 register clock pins stood over the 60 ps slew limit at TT
+# (run top-06). Resized after the balance, the same buffers moved the leaves (run top-07).
+set balance_leaf_driver BUFx4f_ASAP7_75t_R
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -51,9 +56,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   dict for {key values} $groups {
     if {[average $values] > $target - $balance_tolerance} continue
     set load [group_input $key]
+    set cell $balance_cell
+    if {[regexp {^BUFx(\d+)} [get_property [get_cells -of_objects $load] ref_name] -> drive] && $drive >= 4} {
+      set cell $balance_leaf_driver
+    }
     incr serial
     insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
-      -buffer_cell $balance_cell -buffer_name clock_balance_$serial -net_name clock_balance_net_$serial
+      -buffer_cell $cell -buffer_name clock_balance_$serial -net_name clock_balance_net_$serial
     incr inserted
   }
   detailed_placement
