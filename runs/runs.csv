@@ -12,3 +12,4 @@ partition-08-outer-hold-budget,partition,signoff,0.0171,0,0.0110,0,0,4350,all ch
 top-05-clock-trim-and-grid,top,signoff-partial,0.0002,0,-0.0025,0,22840,,FAIL in part: hold at FF on 15 head port inputs; lvs wells from moved taps; V6 spacing in the rails' via stacks; drop 1.55%/1.52%; setup, slew and shift hold pass
 top-06-clean-checkout-signoff,top,signoff,-0.0005,-0.0005,0.0016,0,0,4960,FAIL: slack (1 end at -0.5 ps and a stale pending row) and clocks (slew 70.6 ps at TT on 54 pins); 27 checks pass incl. drc lvs ir; make signoff from a clean checkout of d9c2215; partition PASS
 top-07-balance-buffer-drive,top,final,-0.1761,,0.0046,0,,,two trials of stronger balance buffers ahead of leaf buffers after the arrival balance; TT clock slew 69.3 and 65.2 ps; the second lost setup; taken back; no sign-off run
+top-08-balance-leaf-driver,top,final,0.0022,,0.0062,0,,,BUFx4f ahead of leaf buffers inside the balance rounds; TT clock slew read at 62.1 ps on 17 pins; no sign-off run

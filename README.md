@@ -6,7 +6,7 @@ donaghadee-mcx is the multicast write address expansion unit of a 32-port CXL 2.
 
 ## Targets and results
 
-Figures are from `make signoff` run on a clean checkout of commit d9c2215 (run top-06): the whole sign-off runs `mcx_partition` and `mcx_top`, the shift-mode runs `mcx_partition-shift` and `mcx_top-shift`, and the project's own checks. The partition's figures equal those of run partition-08. The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
+Figures are from `make signoff` run on a clean checkout of commit d9c2215 (run top-06; since then only the clock tree stage's balance buffers have changed, run top-08, with no sign-off run yet): the whole sign-off runs `mcx_partition` and `mcx_top`, the shift-mode runs `mcx_partition-shift` and `mcx_top-shift`, and the project's own checks. The partition's figures equal those of run partition-08. The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
 
 | target | required | partition | top | source |
 | --- | --- | --- | --- | --- |
@@ -42,7 +42,7 @@ Closed:
 Open, each in `signoff/pending` with its figure and cause:
 
 * Top setup at func SS: -0.5 ps on one AHB address input. The head's AHB and ingress inputs stand within a few ps of a miss at both setup at SS and hold at FF, a window set by the early and late spread of a 0.8 ns tree at 5% OCV between the reference register and the head's registers. Faster flavours on their worst paths took hold at FF under its margin.
-* Top clock slew at TT: 70.6 ps on 54 register clock pins, where a BUFx2 balance buffer drives a large leaf buffer. Two trials that resized those balance buffers after the arrival balance left 30 and 33 pins over and the second lost setup (run top-07); the sizing has to go into the balance rounds.
+* Top clock slew at TT: 70.6 ps on 54 register clock pins, where a BUFx2 balance buffer drives a large leaf buffer. Two trials that resized those balance buffers after the arrival balance left 30 and 33 pins over and the second lost setup (run top-07). The flow now puts a BUFx4f there inside the balance rounds, which took the reading to 62.1 ps on 17 pins (run top-08, built to GDS, not yet signed off).
 * Partition utilization 55.18% against 54% within 1 point: the outline was sized before the outer inputs' hold budget added about 70 um2 of hold buffers.
 * Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
 
