@@ -80,11 +80,11 @@ $(eval $(call partition_stage,7_place,$(PB)/6_scan_swap.odb,$(PB)/7_place.odb,$(
 $(eval $(call partition_stage,8_scan_stitch,$(PB)/7_place.odb,$(PB)/8_scan_stitch.odb,$(PARTITION_SDC)))
 $(eval $(call partition_stage,9_place,$(PB)/8_scan_stitch.odb,$(PB)/9_place.odb,$(PARTITION_SDC)))
 $(eval $(call partition_stage,report_place,$(PB)/9_place.odb,$(PB)/9_place_timing.rpt,$(PARTITION_SDC)))
-$(eval $(call partition_stage,10_cts,$(PB)/9_place.odb,$(PB)/10_cts.odb,$(PARTITION_SDC)))
+$(eval $(call partition_stage,10_cts,$(PB)/9_place.odb,$(PB)/10_cts.odb,$(PARTITION_SDC) tools/hooks/clock_tree.tcl))
 $(eval $(call partition_stage,11_cts_repair,$(PB)/10_cts.odb,$(PB)/11_cts_repair.odb,$(PARTITION_MODE_SDC)))
 $(eval $(call partition_stage,12_global_route,$(PB)/11_cts_repair.odb,$(PB)/12_global_route.odb,$(PARTITION_MODE_SDC)))
 $(eval $(call partition_stage,13_detail_route,$(PB)/12_global_route.odb,$(PB)/13_detail_route.odb,$(PARTITION_MODE_SDC)))
-$(eval $(call partition_stage,14_eco,$(PB)/13_detail_route.odb,$(PB)/14_eco.odb,$(PARTITION_MODE_SDC)))
+$(eval $(call partition_stage,14_eco,$(PB)/13_detail_route.odb,$(PB)/14_eco.odb,$(PARTITION_MODE_SDC) tools/hooks/routed_repair.tcl))
 $(eval $(call partition_stage,15_final,$(PB)/14_eco.odb,$(PB)/final/$(PARTITION_TOP).def,$(PARTITION_MODE_SDC)))
 $(eval $(call partition_stage,equivalence_netlist,$(PB)/9_place.odb,$(PB)/9_place_equivalence.v))
 

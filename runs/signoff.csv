@@ -12,19 +12,19 @@ mcx_partition,bench_reissued,32
 mcx_partition,bench_shift_end_ns,3066
 mcx_partition,bench_shift_start_ns,66
 mcx_partition,bench_strays,1393
-mcx_partition,cell_area_um2,4349.71
-mcx_partition,core_area_um2,15973.8
-mcx_partition,die_area_um2,16264.9
+mcx_partition,cell_area_um2,4315.61
+mcx_partition,core_area_um2,16362.3
+mcx_partition,die_area_um2,16656.8
 mcx_partition,excepted_endpoints,11810
 mcx_partition,exceptions,11
-mcx_partition,hold_slack_ns,0.010963
+mcx_partition,hold_slack_ns,0.009316
 mcx_partition,max_delays_ns,11
 mcx_partition,period_ns,1
-mcx_partition,power_mw,33.5953
-mcx_partition,setup_slack_ns,0.017137
+mcx_partition,power_mw,33.4681
+mcx_partition,setup_slack_ns,0.020251
 mcx_partition,synth_cells,19222
 mcx_partition,timed_endpoints,29505
-mcx_partition,wire_length_um,198253
+mcx_partition,wire_length_um,198089
 mcx_top,bench_collisions,321
 mcx_top,bench_copy_rate,32
 mcx_top,bench_crossing_aborted,6

@@ -72,10 +72,10 @@ reason = "test_mode bypasses the reset synchronizer so that the tester drives re
 
 [[crossing]]
 scheme = "other"
-from = ["gen_port[*].u_queue.out_data_q", "gen_port[*].u_queue.spare_data_q"]
+from = ["gen_port[*].u_queue.out_data_q", "u_overlay.p2_word_q"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the output skid registers end the scan chains; scan_out carries their state only in shift mode, when they run on scan_clk, and nothing samples it in functional mode"
+reason = "the last flops of the scan chains, which the stitch by location takes from the queues' output skids and the overlay word register, drive scan_out; it carries their state only in shift mode, when they run on scan_clk, and nothing samples it in functional mode"
 
 # POWER
 # The RAMs are taken at the specification's figures for the functional workload, per instance.

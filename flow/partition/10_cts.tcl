@@ -1,4 +1,5 @@
 source flow/partition/common.tcl
+source tools/hooks/clock_tree.tcl
 open_stage $build/9_place.odb [list $sdc_body $sdc_scan]
 
 # CLOCK TREE
@@ -7,7 +8,7 @@ open_stage $build/9_place.odb [list $sdc_body $sdc_scan]
 # RAMs' clock pins with the registers: without it the tree clocks them about 170 ps early, which
 # costs setup into the RAMs and hold buffers on every RAM input.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_trees [dict create skew $clock_max_skew]
 
 detailed_placement
 check_placement -verbose

@@ -31,7 +31,8 @@ set mode_sdc(shift) {constraints/mcx_partition_shift.sdc constraints/mcx_partiti
 
 # FLOORPLAN
 set core_utilization 54
-set repaired_area 8606.2  ;# um2 of cells, taps and RAMs after hold repair, run partition-01
+set repaired_area 8814.3  ;# um2 of cells, taps and RAMs at the end of run partition-08, whose outline
+                          ;# was sized from run partition-01's 8,606.2 um2 after hold repair and came out at 55.18%
 set aspect_ratio 2.0
 set core_margin 0.54
 set band_height 33.0
