@@ -122,7 +122,7 @@ With ``LANES`` = 4 and ``eg_ready`` high, the FIFO holds at most one header and 
 Configuration path
 ------------------
 
-The AHB-Lite slave in the top decodes the address. Top registers answer from the top. For a partition window, the top sends one request on the spine: ``cfg_valid`` (one wire per partition), ``cfg_write``, ``cfg_addr[5:0]`` and ``cfg_wdata[31:0]``, all registered. ``cfg_valid`` is a one-cycle pulse. The partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``: one cycle after a register access or after an overlay write's RAM cycle, and one cycle later for an overlay read, whose word passes through the staging register. ``cfg_rdata`` is 0 on the answer to a write. The top keeps one request outstanding and holds ``ahb_hreadyout`` low until the answer. The partition ignores ``cfg_valid`` while in reset.
+The AHB-Lite slave in the top registers the address and size of each transfer as they come and decodes them in the data phase, so that every AHB input reaches a register with no logic between: a decode ahead of the register gave the address bits short and long paths to one register, which met setup at SS and hold at FF together only within a few ps of the port budget. Top registers answer from the top. For a partition window, the top sends one request on the spine: ``cfg_valid`` (one wire per partition), ``cfg_write``, ``cfg_addr[5:0]`` and ``cfg_wdata[31:0]``, all registered. ``cfg_valid`` is a one-cycle pulse. The partition answers with a one-cycle ``cfg_ack`` and ``cfg_rdata``: one cycle after a register access or after an overlay write's RAM cycle, and one cycle later for an overlay read, whose word passes through the staging register. ``cfg_rdata`` is 0 on the answer to a write. The top keeps one request outstanding and holds ``ahb_hreadyout`` low until the answer. The partition ignores ``cfg_valid`` while in reset.
 
 BIST
 ----

@@ -34,35 +34,40 @@ module mcx_ahb_slave
 
   state_t      state;
   logic        start;
+  logic        write_q;
+  logic [31:0] address_q;
+  logic [2:0]  size_q;
   logic        top_hit;
   logic        partition_hit;
   logic        legal;
-  logic        write_q;
-  logic        legal_q;
-  logic        partition_q;
-  logic [5:0]  word_q;        // byte address [7:2]
-  logic [2:0]  partition_number_q;
+  logic [5:0]  word;          // byte address [7:2]
+  logic [2:0]  partition_number;
 
   // ADDRESS PHASE
-  // Top registers are 0x000 to 0x028 without 0x00C, partition windows 0x400 to 0xBFF.
+  // The address and size are registered as they come, and decoded in the data phase, so that each
+  // AHB input reaches its register with no logic between: a decode ahead of the register gave the
+  // address bits short and long paths to one register, which could not meet setup at SS and hold at
+  // FF together against the port budget.
   assign start = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_hreadyout;
-  assign top_hit = (ahb_haddr[11:6] == 6'd0) & (ahb_haddr[5:2] <= 4'd10) & (ahb_haddr[5:2] != 4'd3);
-  assign partition_hit = ahb_haddr[11] ^ ahb_haddr[10];
-  assign legal = (ahb_haddr[31:12] == 20'd0) & (ahb_haddr[1:0] == 2'd0) & (ahb_hsize == 3'd2) & (top_hit | partition_hit);
 
   always_ff @(posedge clk) begin
     if (start) begin
       write_q <= ahb_hwrite;
-      legal_q <= legal;
-      partition_q <= partition_hit;
-      word_q <= ahb_haddr[7:2];
-      partition_number_q <= {ahb_haddr[11], ahb_haddr[9:8]};
+      address_q <= ahb_haddr;
+      size_q <= ahb_hsize;
     end
   end
 
   // DATA PHASE
-  assign register_write = (state == DECODE) & legal_q & ~partition_q & write_q;
-  assign register_index = word_q[3:0];
+  // Top registers are 0x000 to 0x028 without 0x00C, partition windows 0x400 to 0xBFF.
+  assign top_hit = (address_q[11:6] == 6'd0) & (address_q[5:2] <= 4'd10) & (address_q[5:2] != 4'd3);
+  assign partition_hit = address_q[11] ^ address_q[10];
+  assign legal = (address_q[31:12] == 20'd0) & (address_q[1:0] == 2'd0) & (size_q == 3'd2) & (top_hit | partition_hit);
+  assign word = address_q[7:2];
+  assign partition_number = {address_q[11], address_q[9:8]};
+
+  assign register_write = (state == DECODE) & legal & ~partition_hit & write_q;
+  assign register_index = word[3:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -81,11 +86,11 @@ module mcx_ahb_slave
           end
         end
         DECODE: begin
-          if (~legal_q) begin
+          if (~legal) begin
             ahb_hresp <= 1'b1;
             state <= ERROR;
-          end else if (partition_q) begin
-            request_valid <= PARTITIONS'(1) << partition_number_q;
+          end else if (partition_hit) begin
+            request_valid <= PARTITIONS'(1) << partition_number;
             state <= PARTITION;
           end else begin
             ahb_hreadyout <= 1'b1;
@@ -108,7 +113,7 @@ module mcx_ahb_slave
 
   // READ DATA AND REQUEST
   always_ff @(posedge clk) begin
-    if ((state == DECODE) & ~partition_q) begin
+    if ((state == DECODE) & ~partition_hit) begin
       ahb_hrdata <= register_rdata;
     end else if ((state == PARTITION) & answer_valid) begin
       ahb_hrdata <= answer_rdata;
@@ -118,7 +123,7 @@ module mcx_ahb_slave
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       request_write <= write_q;
-      request_addr <= word_q;
+      request_addr <= word;
       request_wdata <= ahb_hwdata;
     end
   end
