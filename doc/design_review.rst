@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and the plan. Each looked for one kind of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reported only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5, and the pipeline model added M1. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
+DR1 to DR10 come from the design review of the plan, made before any design work from the requirements and the plan alone. It looked for three kinds of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reports only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5, and the pipeline model added M1. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
