@@ -60,12 +60,12 @@ $(eval $(call top_stage,4_place,$(TB)/3_grid.odb,$(TB)/4_place.odb,$(TOP_SDC) $(
 $(eval $(call top_stage,5_scan_swap,$(TB)/4_place.odb,$(TB)/5_scan_swap.odb))
 $(eval $(call top_stage,6_scan_stitch,$(TB)/5_scan_swap.odb,$(TB)/6_scan_stitch.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
 $(eval $(call top_stage,7_place,$(TB)/6_scan_stitch.odb,$(TB)/7_place.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
-$(eval $(call top_stage,8_cts,$(TB)/7_place.odb,$(TB)/8_cts.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB)))
+$(eval $(call top_stage,8_cts,$(TB)/7_place.odb,$(TB)/8_cts.odb,$(TOP_SDC) $(TOP_PARTITION_SLOW_LIB) tools/hooks/clock_tree.tcl))
 $(eval $(call top_stage,9_cts_repair,$(TB)/8_cts.odb,$(TB)/9_cts_repair.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stage,10_global_route,$(TB)/9_cts_repair.odb,$(TB)/10_global_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 $(eval $(call top_stage,11_detail_route,$(TB)/10_global_route.odb,$(TB)/11_detail_route.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
-$(eval $(call top_stage,12_eco,$(TB)/11_detail_route.odb,$(TB)/12_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl))
-$(eval $(call top_stage,13_hold_eco,$(TB)/12_eco.odb,$(TB)/13_hold_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl))
+$(eval $(call top_stage,12_eco,$(TB)/11_detail_route.odb,$(TB)/12_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl tools/hooks/routed_repair.tcl))
+$(eval $(call top_stage,13_hold_eco,$(TB)/12_eco.odb,$(TB)/13_hold_eco.odb,$(TOP_SDC) $(TOP_PARTITION_LIBS) flow/top/eco.tcl tools/hooks/routed_repair.tcl))
 $(eval $(call top_stage,14_final,$(TB)/13_hold_eco.odb,$(TB)/final/$(TOP_TOP).def,$(TOP_SDC) $(TOP_PARTITION_LIBS)))
 
 $(TB)/power_sources.toml $(TB)/bumps.txt: $(TB)/3_grid.odb ;

@@ -5,6 +5,49 @@ open_modes $build/12_eco.odb
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_scenes
 
+# CLOCK LEAF SLEW
+# Sign-off holds the register clock pins to 60 ps at TT. The tree builder sizes leaf buffers as small
+# as BUFx3 for ten registers: on the routed layout of run top-10's flow three of them gave 60.1 to
+# 71.5 ps at TT, and 87 to 95 ps at SS, while no leaf under 83 ps at SS went over 60 ps at TT. Each
+# leaf buffer whose registers see over the goal at SS takes its SLVT flavour, which has the same
+# outline and pins. The SLVT BUFx4 of 95 ps at SS still gave 61.5 ps at TT, so a leaf over the
+# resize goal also takes the next drive, which the ECO places and routes again. The hold repair
+# below takes in the few ps by which their registers move.
+set leaf_slew_goal 75.0
+set leaf_resize_goal 85.0
+set leaf_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set db [ord::get_db]
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $leaf_slew_goal} continue
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  dict set leaves [get_full_name $driver] $slew
+}
+set swapped 0
+set resized {}
+begin_eco
+dict for {name slew} $leaves {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> cell flavour]} continue
+  set size $cell
+  set index [lsearch -exact $leaf_sizes $cell]
+  if {$slew > $leaf_resize_goal && $index >= 0 && $index < [llength $leaf_sizes] - 1} {
+    set size [lindex $leaf_sizes [expr {$index + 1}]]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend resized [[$iterm getNet] getName] }
+    }
+  }
+  if {$size eq $cell && $flavour eq "SL"} continue
+  $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+  puts [format "leaf slew %s: %.1f ps at SS, %s_ASAP7_75t_%s to %s_ASAP7_75t_SL" $name $slew $cell $flavour $size]
+  incr swapped
+}
+finish_eco $resized $build/13_leaf_route_drc.rpt
+puts "leaf slew: $swapped leaf buffers swapped, [llength [lsort -unique $resized]] nets routed again"
+report_scenes
+
 # PARTITION CLOCK DELAY
 # The trim of the routed repair stage can only make a late clock earlier. Where a partition's inputs
 # are the tighter side after that repair and its outputs have room, as at the partitions next to the
@@ -14,7 +57,9 @@ report_scenes
 # the same delays moved hold onto the port registers of the head, where the repair could not mend it
 # without losing setup.
 set clock_delay_cell_delay_fast 11  ;# ps of a balance buffer at FF
-set clock_delay_hold_reserve 12  ;# ps of hold slack that a delayed partition keeps on its inputs
+set clock_delay_hold_reserve 10  ;# ps of hold slack that a delayed partition keeps on its inputs; at 12, partition 0 missed
+                              ;# its one buffer by 0.4 ps with -14.3 ps of setup into it (run top-10), and the hold repair below
+                              ;# takes any input under its margin
 set clock_delay_setup_bound 60  ;# ps of setup slack under which an input takes no hold buffer
 set serial 0
 set touched {}
@@ -68,38 +113,89 @@ if {$serial} {
 # The routed repair leaves a few ends short of hold (RSZ-0064): in run top-04 the partitions'
 # egress ready inputs, by up to 30 ps at SS and 15 ps at FF, and one scan input by 0.02 ps at FF
 # at sign-off, which the flow's extraction had read as met. Each end within the margin of a miss
-# gets delay buffers right ahead of its pin, one for every step that it falls short by in the worst
-# scene, as far as its setup slack at SS allows.
+# gets delay buffers, one for every step that it falls short by in the worst scene, as many as the
+# setup slack at SS allows. They go ahead of the input pin nearest the start of its shortest path
+# that has setup slack for one: u_ahb_slave.legal_q, 55 ps short at FF from ahb_haddr[1] through an
+# OR5, had 13 ps of setup at its D pin, where its long paths end, but 168 ps at the OR5's input on
+# the short one (run top-09). Buffers on pins near the end, which the address bits share, took the
+# long paths' setup. Each branch so mended gives the end its next shortest path, so the ends are
+# taken again, round by round, until none is short or none can take a buffer.
 set steps {func_SS 25.0 shift_SS 25.0 func_FF 10.0 shift_FF 10.0}
-set ends [dict create]
-dict for {scene step} $steps {
-  foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1000 -endpoint_path_count 1 \
-                  -slack_max $hold_eco_margin] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set count [expr {int(ceil(($hold_eco_margin - [get_property $path slack]) / $step))}]
-    if {![dict exists $ends $pin] || [dict get $ends $pin] < $count} { dict set ends $pin $count }
+set hold_eco_rounds 64
+
+# Ends within the margin of a miss: for each, the buffers wanted and its worst path.
+proc hold_short_ends {steps margin} {
+  set ends [dict create]
+  dict for {scene step} $steps {
+    foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set count [expr {int(ceil(($margin - [get_property $path slack]) / $step))}]
+      if {![dict exists $ends $pin] || [lindex [dict get $ends $pin] 0] < $count} {
+        dict set ends $pin [list $count $path]
+      }
+    }
   }
+  return $ends
 }
-puts "[dict size $ends] ends short of hold"
+
+# The input pins of a path's data, from its start to its end: the start, a port or a register's
+# clock pin, is left out.
+proc path_input_pins {path} {
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
 
 begin_eco
 set touched {}
 set hold_buffers 0
-dict for {pin count} $ends {
-  set setup_slack [get_property [get_pins $pin] slack_max]
-  set allowed [expr {max(0, int(floor(($setup_slack - $hold_eco_setup_reserve) / $hold_eco_cell_delay)))}]
-  if {$allowed < $count} {
-    puts [format "%s: %d buffers wanted, %d fit in %.1f ps of setup slack" $pin $count $allowed $setup_slack]
-    set count $allowed
+set given_up {}
+for {set round 0} {$round < $hold_eco_rounds} {incr round} {
+  set ends [hold_short_ends $steps $hold_eco_margin]
+  foreach pin $given_up { dict unset ends $pin }
+  puts "round $round: [dict size $ends] ends short of hold"
+  if {![dict size $ends]} break
+  set inserted 0
+  dict for {end wanted} $ends {
+    lassign $wanted count path
+    # The pin nearest the start with setup slack for a buffer.
+    set best ""
+    set best_allowed 0
+    foreach pin [path_input_pins $path] {
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack eq ""} continue
+      set allowed [expr {max(0, int(floor(($setup_slack - $hold_eco_setup_reserve) / $hold_eco_cell_delay)))}]
+      if {$allowed > 0} {
+        set best $pin
+        set best_allowed $allowed
+        break
+      }
+    }
+    if {$best_allowed < $count} {
+      puts [format "%s: %d buffers wanted, %d fit in the setup slack of its shortest path" $end $count $best_allowed]
+      set count $best_allowed
+    }
+    if {$count == 0} {
+      lappend given_up $end
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set net [get_nets -of_objects $best]
+      lappend touched [get_full_name $net]
+      incr serial
+      insert_buffer -net [get_full_name $net] -load_pins $best -buffer_cell $hold_eco_cell \
+        -buffer_name hold_eco_$serial -net_name hold_eco_net_$serial
+      incr hold_buffers
+      incr inserted
+    }
+    puts [format "%s: %d buffers ahead of %s" $end $count [get_full_name $best]]
   }
-  for {set index 0} {$index < $count} {incr index} {
-    set net [get_nets -of_objects [get_pins $pin]]
-    lappend touched [get_full_name $net]
-    incr serial
-    insert_buffer -net [get_full_name $net] -load_pins [get_pins $pin] -buffer_cell $hold_eco_cell \
-      -buffer_name hold_eco_$serial -net_name hold_eco_net_$serial
-    incr hold_buffers
-  }
+  if {!$inserted} break
 }
 puts "$hold_buffers hold delay buffers"
 

@@ -23,9 +23,10 @@ set centres [lsort -real -unique [lmap inst [partitions] {
   set box [$inst getBBox]
   format %.4f [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
 }]]
-set span [expr {[lindex $centres end] - [lindex $centres 0]}]
-set pitch_units [expr {round($span / $m7_strap_pitch)}]
-set m7_pair_pitch [microns [database_units [expr {$span / $pitch_units}]]]
+# A whole number of pitches spans each column step, the partition's width and a channel.
+set step [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set pitch_units [expr {round($step / $m7_strap_pitch)}]
+set m7_pair_pitch [microns [database_units [expr {$step / $pitch_units}]]]
 # The grid places a strap's centre line at the offset.
 set first_vdd [expr {[lindex $centres 0] - $m7_pair_gap / 2 - $m7_strap_width / 2}]
 set m7_pair_offset [expr {$first_vdd - floor($first_vdd / $m7_pair_pitch) * $m7_pair_pitch}]

@@ -98,6 +98,25 @@ puts "head: $fan_in gates of its fan-in"
 # short wires in the port bands and would otherwise take much of the SLVT share.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# The buffers of the west edge's ports join the head. Outside the group, the placer kept them out of
+# the head's region, so each west port ran from its pin across the head to a buffer beyond it and
+# back: ahb_haddr[12] reached u_ahb_slave.legal_q, 9 um from its pin, through six buffers 35 um
+# east of the head, 180 ps at SS, and set the worst setup slack of run top-06.
+set west_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[[[lindex [$bterm getBPins] 0] getBBox] xMin] > [$die xMin]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $head_group addInst $inst
+    incr west_buffers
+  }
+}
+puts "head: $west_buffers buffers of the west edge's ports"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $placement_density
 

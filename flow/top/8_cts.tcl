@@ -1,4 +1,5 @@
 source flow/top/common.tcl
+source tools/hooks/clock_tree.tcl
 open_stage $build/7_place.odb
 
 # CLOCK GATE SIZE
@@ -20,7 +21,7 @@ detailed_placement
 # mux's tree and reaches partitions 0 and 4, the other phases two partitions each, and tck the TAP.
 # Clock wires are estimated as M5, on which the trees are routed.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+build_clock_trees [dict create skew $clock_max_skew sink_slew $clock_max_sink_slew sink_cluster_size $clock_sink_cluster_size]
 detailed_placement
 
 # ARRIVAL BALANCE

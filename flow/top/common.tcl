@@ -17,6 +17,7 @@ proc open_stage {odb} {
   set_false_path -from [get_ports {test_mode scan_en}]
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  unset_dont_use [get_lib_cells $::hold_cells]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 }
 
@@ -34,10 +35,11 @@ proc partitions {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
-    # The pin's net reaches its port straight, or through the port's buffer once one is in.
+    # The pin's net reaches its port straight, or through the port's buffer and the buffers that
+    # timing repair puts in once they are in.
     set nets [list [[$inst findITerm "eg_valid\[0\]"] getNet]]
     set index ""
-    for {set depth 0} {$depth < 3 && $index eq ""} {incr depth} {
+    for {set depth 0} {$depth < 8 && $index eq ""} {incr depth} {
       set next {}
       foreach net $nets {
         foreach bterm [$net getBTerms] {
@@ -87,6 +89,7 @@ proc open_modes {odb} {
   set ::clock_tree_built 1
   foreach mode {func shift} { read_sdc -mode $mode $mode_sdc($mode) }
   set_dont_use $dont_use
+  unset_dont_use [get_lib_cells $::hold_cells]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 

@@ -77,6 +77,8 @@ set head_modules {u_clock_mux u_reset_sync u_ingress u_window u_launch u_slots u
 set placement_density 0.55
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *SDF* *ICG* *DFF* *DHL* *DLL*}
+set hold_cells {*/HB*xp67_ASAP7_75t_*}  ;# the kit's delay cells, taken out of dont_use for hold repair: with buffers alone,
+                                         ;# the routed repair put in 2,000 hold buffers a round on the head's port inputs and lost setup (run top-09)
 
 # SCAN
 # The TAP and every synchronizer flop keep their plain cells and stay out of the chains.
@@ -88,6 +90,8 @@ set scan_excluded {u_tap.* *.stage_q*}
 set clock_wire_layer M5
 set clock_max_skew 25
 set clock_max_sink_slew 60  ;# ps at SS; at 75, 34 register clock pins reached 63.9 ps at TT against the 60 ps limit (run top-04)
+set clock_sink_cluster_size 16  ;# registers a leaf buffer drives at most; the tree filled leaves up to 33, whose routed
+                                ;# edges reached 73 ps at SS and 67 ps at TT, on a BUFx24 (run top-09)
 set clock_gate_cell ICGx3
 set balance_cell BUFx2_ASAP7_75t_R
 set balance_rounds 8
