@@ -101,11 +101,11 @@ reason = "the spine registers drive the partitions' broadcast, configuration and
 
 # POWER
 # Shift-mode power and drop: every chain shifts random data on its phase with the fabric idle. Each
-# partition counts with the 6.18 mW of its own shift-mode run (mcx_partition-shift, RAMs at the
+# partition counts with the 6.14 mW of its own shift-mode run (mcx_partition-shift, RAMs at the
 # specification's idle figure), since its own main run gives its functional power.
 [power]
 mode = "shift"
 workload = "test=shift"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
-macro_mw.mcx_partition = 6.18
+macro_mw.mcx_partition = 6.14
