@@ -26,3 +26,15 @@ The RTL is frozen at commit 6dab92c, the window match with the group taken from 
      - 760.48 x 198.45 um with the eight partitions
 
 The partition's outline was set in run partition-01 from its placed cell area after hold repair and has not changed since; the figures above are from run partition-07. The top's figures are from run top-04. Coverage at the freeze is 99.4% of lines and 99.3% of branches in the partition and 99.7% and 99.4% in the top, and every mutant of the sign-off draw is caught at the top.
+
+Changes after the freeze
+------------------------
+
+* AHB slave (commit 9a042c8), for a timing report: the decode of the address and size ahead of
+  ``u_ahb_slave.legal_q`` gave the address bits short and long paths to one register, which failed
+  setup at sign-off in run top-06 (-0.5 ps) and hold in the flow in run top-09 (-55 ps at FF). The
+  slave now registers address and size as they come and decodes them in the data phase, with the
+  same cycle behaviour at its ports. The top then synthesized to 14,418 cells (run top-10); the
+  bench, coverage (99.7% and 99.4%) and the top's mutants (30 of 30, 20 of 20) pass on it.
+* The partition's RTL has not changed. Its outline was set again in run partition-09, from run
+  partition-08's final area at 54%: 182.52 x 91.26 um.
