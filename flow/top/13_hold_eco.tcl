@@ -202,4 +202,118 @@ puts "$hold_buffers hold delay buffers"
 finish_eco $touched $build/13_route_drc.rpt
 report_scenes
 
+# LAST TRIMS BY FLAVOUR
+# Sign-off read the partitions' port paths 1 to 3 ps worse than this stage's extraction (run top-10:
+# -2.3 ps on two done_slot outputs and one eg_ready input, which the flow read as met and at -1.7
+# ps). A flavour has the outline and pins of its cell, so none of these swaps changes a wire.
+# First each partition's clock: the delay and balance buffers ahead of its clk pin step to a slower
+# flavour while its inputs are the tighter side, or to a faster one while its outputs are, as long
+# as the tighter side gains and hold into and out of it keeps the hold ECO's margin (or what it had).
+# Then each end under the goal at func SS has the cells of its worst path, from the end back, step to
+# a faster flavour while the end gains and hold through the cell keeps that margin.
+set flavour_setup_goal 10.0  ;# at 5 ps, sign-off read a long done_slot path that the flow had left over 5 ps at -3.8 ps
+
+# The next flavour of a cell in a direction, or "" where there is none.
+proc flavour_next {master direction} {
+  if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $master -> cell flavour]} { return "" }
+  set order [expr {$direction eq "faster" ? {R L SL} : {SL L R}}]
+  set index [lsearch -exact $order $flavour]
+  if {$index == [llength $order] - 1} { return "" }
+  return ${cell}_ASAP7_75t_[lindex $order [expr {$index + 1}]]
+}
+
+# The delay and balance buffers ahead of a partition's clk pin, nearest the pin first.
+proc clock_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^clock_(balance|delay)_} [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc worst_hold_through {pin} {
+  set worst 1e6
+  foreach scene {func_SS func_FF shift_FF} {
+    set worst [expr {min($worst, [worst_slack_of min $scene -through $pin])}]
+  }
+  return $worst
+}
+
+# Steps the cells of each worst path under the goal at func SS to a faster flavour, from the end back;
+# returns the number of cells swapped.
+proc trim_paths_by_flavour {goal} {
+  global partition_master hold_eco_margin
+  set db [ord::get_db]
+  set swaps 0
+  foreach path [find_timing_paths -path_delay max -scene func_SS -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $goal] {
+    set end [get_property $path endpoint]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq $partition_master} continue
+      lappend drivers [list [get_full_name $cell] $pin]
+    }
+    foreach pair [lreverse $drivers] {
+      lassign $pair name pin
+      set slack [worst_slack_of max func_SS -to $end]
+      if {$slack >= $goal} break
+      set inst [[ord::get_db_block] findInst $name]
+      set master [$inst getMaster]
+      set next [flavour_next [$master getName] faster]
+      if {$next eq ""} continue
+      set hold_before [worst_hold_through $pin]
+      $inst swapMaster [$db findMaster $next]
+      if {[worst_slack_of max func_SS -to $end] <= $slack + 0.05 || [worst_hold_through $pin] < min($hold_before, $hold_eco_margin)} {
+        $inst swapMaster $master
+      } else {
+        incr swaps
+      }
+    }
+  }
+  return $swaps
+}
+
+puts "flavour: [trim_paths_by_flavour $flavour_setup_goal] cells on paths under $flavour_setup_goal ps swapped"
+set db [ord::get_db]
+foreach inst [partitions] {
+  set sta_inst [get_cells [$inst getName]]
+  lassign [partition_side_slacks $sta_inst] into out out_hold into_hold
+  set start [format "into %.1f ps, out %.1f ps" $into $out]
+  set moves 0
+  for {set step 0} {$step < 8} {incr step} {
+    set direction [expr {$into < $out ? "slower" : "faster"}]
+    set moved 0
+    foreach buffer [clock_chain $inst] {
+      set master [$buffer getMaster]
+      set next [flavour_next [$master getName] $direction]
+      if {$next eq ""} continue
+      $buffer swapMaster [$db findMaster $next]
+      lassign [partition_side_slacks $sta_inst] new_into new_out new_out_hold new_into_hold
+      if {min($new_into, $new_out) > min($into, $out) + 0.05
+          && $new_out_hold >= min($out_hold, $hold_eco_margin) && $new_into_hold >= min($into_hold, $hold_eco_margin)} {
+        lassign [list $new_into $new_out $new_out_hold $new_into_hold] into out out_hold into_hold
+        incr moves
+        set moved 1
+        break
+      }
+      $buffer swapMaster $master
+    }
+    if {!$moved} break
+  }
+  puts [format "flavour clock %s: %s; %d swaps; into %.1f ps, out %.1f ps" [$inst getName] $start $moves $into $out]
+}
+puts "flavour: [trim_paths_by_flavour $flavour_setup_goal] cells on paths under $flavour_setup_goal ps swapped"
+
+report_scenes
+
 write_db $build/13_hold_eco.odb
