@@ -16,3 +16,4 @@ top-08-balance-leaf-driver,top,final,0.0022,,0.0062,0,,,BUFx4f ahead of leaf buf
 partition-09-outline-54,partition,signoff,0.0203,0,0.0093,0,0,4316,PASS; outline 182.52 x 91.26 um sized from run partition-08's final area at 54%; crossing entry names the overlay word register that now ends one chain
 top-09-port-windows,top,eco,-0.0120,,0.0080,0,,,trials on the new partition outline: west port buffers in the head; registered AHB inputs; delay cells for hold; tree slew and leaf size; B kept at -12.0 ps setup (eg_ready into partitions); no sign-off run
 top-10-signoff,top,signoff,-0.0023,-0.0050,0.0004,0,0,4845,FAIL: slack open (3 ends within 2.3 ps: partition done_slot outputs and one eg_ready input) and a stale clocks pending row; 27 checks pass; clock slew at TT 52.0 ps; own checks pass incl. partition utilization 53.67%
+top-11-signoff-pass,top,signoff,0.0006,0,0.0004,0,0,4845,PASS: 29 checks; flavour trims of the last paths and partition clock buffers; setup +0.6 ps (eg_ready into partition 5) and hold +0.4 ps at FF; own checks pass

@@ -46,8 +46,8 @@ mcx_top,exceptions,16
 mcx_top,hold_slack_ns,0.00041
 mcx_top,max_delays_ns,11
 mcx_top,period_ns,1
-mcx_top,power_mw,276.292
-mcx_top,setup_slack_ns,-0.002265
+mcx_top,power_mw,276.307
+mcx_top,setup_slack_ns,0.000602
 mcx_top,synth_cells,14418
 mcx_top,timed_endpoints,24183
 mcx_top,wire_length_um,535701

@@ -6,20 +6,20 @@ donaghadee-mcx is the multicast write address expansion unit of a 32-port CXL 2.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit 0997e5d, built by `make` with 8 threads in a cache folder: run partition-09 (`mcx_partition`) and run top-10 (`mcx_top`), the shift-mode runs `mcx_partition-shift` and `mcx_top-shift` (each partition counted at its 6.14 mW), and the project's own checks on the same layouts. The last `make signoff` from a clean checkout was run top-06 (commit d9c2215). The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
+Figures are from the whole sign-off runs of commit f3ee83e, built by `make` with 8 threads in a cache folder: run partition-09 (`mcx_partition`, built to the same layout since commit 3b0c71b) and run top-11 (`mcx_top`), the shift-mode runs `mcx_partition-shift` and `mcx_top-shift` (each partition counted at its 6.14 mW), and the project's own checks on the same layouts. The last `make signoff` from a clean checkout was run top-06 (commit d9c2215). The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
 
 | target | required | partition | top | source |
 | --- | --- | --- | --- | --- |
-| fabric clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, setup slack at least 0 | +20.3 ps | -2.3 ps (3 of 7,355 ends, at partition ports) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | +40.2 ps, +9.3 ps | +16.7 ps, +0.4 ps | sign-off `slack` |
+| fabric clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, setup slack at least 0 | +20.3 ps | +0.6 ps | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | +40.2 ps, +9.3 ps | +14.0 ps, +0.4 ps | sign-off `slack` |
 | shift mode, four phases at 100 MHz | setup at SS and hold at FF at least 0 | +299.5 ps, +14.8 ps | +128.3 ps, +5.6 ps | sign-off `slack` |
-| flat timing across the levels, both modes, SS and FF | at least 0 | | +5.5 ps setup at SS, +8.3 ps hold at FF | `make flat-timing` |
+| flat timing across the levels, both modes, SS and FF | at least 0 | | +14.0 ps setup at SS, +8.3 ps hold at FF | `make flat-timing` |
 | throughput | 1 header and 32 copies a cycle | 1.000 and 32.000 | | bench `workload` |
 | latency, header to every member's queue | at most 10 cycles | 9 cycles | | bench `workload` |
-| SLVT share of cells | at most 25% | 2.5% | 7.3% (block 3.3%) | `make check-targets` |
+| SLVT share of cells | at most 25% | 2.5% | 8.5% (block 3.5%) | `make check-targets` |
 | partition outline and utilization | 2:1 at 54% | 182.52 x 91.26 um, 53.67% | | `make check-targets` |
 | channels between partitions | at most 10 um | | 5 um, spine 10 um | `make check-targets` |
-| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.434% (VDD), 0.538% (VSS) func; 0.055%, 0.057% shift, at 1.0 times | top 1.62% (VDD), 1.50% (VSS); total 2.56% func, 0.46% shift | sign-off `ir`, `make check-targets` |
+| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.434% (VDD), 0.538% (VSS) func; 0.055%, 0.057% shift, at 1.0 times | top 1.62% (VDD), 1.50% (VSS) func, 0.30% and 0.31% shift; total 2.56% func, 0.46% shift | sign-off `ir`, `make check-targets` |
 | clock slew at TT | at most 60 ps | 26.0 ps | 52.0 ps | sign-off `clocks` |
 | cells, estimated | about 23,000 a partition and 14,000 in the top | 19,222 synthesized, 27,503 placed | 14,418 synthesized, 44,932 placed | sign-off `size` |
 | macros | 104 | 13 a partition | 104 in all | sign-off `macros` |
@@ -27,7 +27,7 @@ Figures are from the whole sign-off runs of commit 0997e5d, built by `make` with
 | mutants | 26 of 30 and 14 of 20 caught | 28 and 18 | 30 and 20 | sign-off `mutants` |
 | scan shift, BIST and TAP on the final netlists | pass | 8 chains shift; BIST and TAP runs pass | 36 chains shift; BIST and TAP runs pass | `make scan-sim-top`, sign-off `gatesim` |
 | power at the workload (RAMs at the requirement's figures) | | func 33.47 mW, shift 6.14 mW | func 276.3 mW, shift 53.0 mW | sign-off `power` |
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL: slack (3 ends within 2.3 ps, open in `signoff/pending`), clocks (a pending row that no longer matched, since taken out) | `signoff run` |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS (29 checks) | `signoff run` |
 
 ## Status
 
@@ -35,14 +35,14 @@ Closed:
 
 * RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (11 runs), the reference model and the Murphi models (`make model`, 35 runs, no counterexample). RTL freeze holds since run top-04, with one change since for a timing report: the AHB slave registers address and size as they come and decodes them in the data phase (runs top-06 and top-09), with the same behaviour at its ports.
 * The partition passes the whole sign-off run at its 54% outline (53.67% measured), both modes timed, with its shift-mode power and drop within the limits.
-* At the top, 27 checks pass, among them structure, crossings, LVS, drc, IR drop in both modes, power, bench, gate-level simulation, coverage, mutants, equivalence, routing, the constraint audit and the levels check. Clock slew at TT now passes (52.0 ps).
+* The top passes the whole sign-off run (run top-11, SIGNOFF PASS, 29 checks), with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
 * The own checks (scan shift, four-state reset, flat timing, targets) pass on the final layouts, 11 of 11 targets among them, and each fails on its bad case.
 * `make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks (last run from a clean checkout: run top-06, about 2 hours 20 minutes on 8 cores).
 * GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF and SDC, and the chain descriptions.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-* Top setup at func SS: -2.3 ps on 3 of 7,355 ends, at the partitions' ports: two `done_slot` outputs into the spine's registers and one `eg_ready` input. The partitions' outer and spine ports stand in a window of a few ps between the port budgets and 5% OCV on some 0.9 ns of the top's clock tree, with no common path to take back at a port; a partition's clock delay trades its inputs against its outputs and cannot meet both. Sign-off reads these ports 1 to 3 ps worse than the flow's extraction. Run top-09 records the trials.
+* The top's margins are a few ps: the partitions' ports and the head's AHB and ingress inputs stand in windows set by the port budgets and 5% OCV on some 0.9 ns of the top's clock tree, with no common path to take back at a port (runs top-09 to top-11). The flow's last trims by flavour close them. The flow's quick extraction reads long spine paths a few ps better than sign-off does.
 * Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
 
 The locked limits plan 46,000 cells a partition and 28,000 in the top, twice the requirement's 23,000 and 14,000; the project tracks the requirement's figures in its runs and lists the difference in `signoff/pending`.
