@@ -26,21 +26,33 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 lib = { typical = "build/partition/ram/fakeregfile_64x64.lib" }
 
 # Port budgets of the specification: outer ports carry the top's budget plus 30 ps for the top's
-# port buffer and wire, spine ports are registered on both sides.
-[[timing.port]]
-name = ["eg_*", "rel_*"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
-
+# port buffer and wire, spine ports are registered on both sides. In shift mode only the test
+# ports' half-period budgets bind, as at the top.
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
+modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
+name = ["eg_*", "rel_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
 name = ["*"]
+modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

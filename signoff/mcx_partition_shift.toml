@@ -27,21 +27,33 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 lib = { typical = "build/partition/ram/fakeregfile_64x64.lib" }
 
 # Port budgets of the specification: outer ports carry the top's budget plus 30 ps for the top's
-# port buffer and wire, spine ports are registered on both sides.
-[[timing.port]]
-name = ["eg_*", "rel_*"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
-
+# port buffer and wire, spine ports are registered on both sides. In shift mode only the test
+# ports' half-period budgets bind, as at the top.
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
+modes = ["func", "shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
+name = ["eg_*", "rel_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
 name = ["*"]
+modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -73,10 +85,10 @@ reason = "test_mode bypasses the reset synchronizer so that the tester drives re
 
 [[crossing]]
 scheme = "other"
-from = ["gen_port[*].u_queue.out_data_q", "gen_port[*].u_queue.spare_data_q"]
+from = ["gen_port[*].u_queue.out_data_q", "u_overlay.p2_word_q"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the output skid registers end the scan chains; scan_out carries their state only in shift mode, when they run on scan_clk, and nothing samples it in functional mode"
+reason = "the last flops of the scan chains, which the stitch by location takes from the queues' output skids and the overlay word register, drive scan_out; it carries their state only in shift mode, when they run on scan_clk, and nothing samples it in functional mode"
 
 # POWER
 # Shift-mode power and drop: every chain shifts random data on its phase with the fabric idle, and

@@ -1,5 +1,8 @@
 kind = "block"
 kit = "asap7"
+# Planned size: a ceiling at twice the specification's estimate of about 14,000 cells,
+# since synthesis settings alone move the count by half. The estimate itself is tracked
+# by the project's own target check.
 cells = 28000
 
 [limits]

@@ -45,7 +45,7 @@ Open:
 * The top's margins are a few ps: the partitions' ports and the head's AHB and ingress inputs stand in windows set by the port budgets and 5% OCV on some 0.9 ns of the top's clock tree, with no common path to take back at a port (runs top-09 to top-11). The flow's last trims by flavour close them. The flow's quick extraction reads long spine paths a few ps better than sign-off does.
 * Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
 
-The locked limits plan 46,000 cells a partition and 28,000 in the top, twice the requirement's 23,000 and 14,000; the project tracks the requirement's figures in its runs and lists the difference in `signoff/pending`.
+The sign-off limits give each level a cell ceiling at twice the specification's estimate (46,000 a partition and 28,000 in the top) for the size check. The estimate itself is tracked by the project's own target check: the partition synthesizes at 19,222 cells against about 23,000, and the top at 14,418 against about 14,000. The partition's outline is a goal of the limits too (at most 16,700 um2, width over height 1.98 to 2.02), which its 182.52 x 91.26 um meets.
 
 ## Layout of the repository
 
