@@ -102,7 +102,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing",
       "+test=window",
-      "+test=shift"
+      "+test=shift",
+      "+test=faults +ram_fault0=u_partition0.u_overlay_ram:141:0:7500 +ram_fault1=u_partition0.gen_port[1].u_ram2:60:1:3000 +ram_fault2=u_partition5.gen_port[2].u_ram0:17:flip"
     ],
     "timescale": "1ns/1ps"
   },

@@ -472,3 +472,56 @@ The seeded bugs stand for faults that the RTL could have. The testbench test tha
      - ``+test=bist``
    * - returns of copies sent before ``rst_n``
      - ``+test=resets``
+   * - BIST failure report, parity errors on overlay and queue reads
+     - ``+test=faults`` (RAM faults, below)
+
+RAM faults
+----------
+
+No RAM model returns a wrong bit by itself, so the BIST failure report and the parity checks on RAM reads are reached only through injected faults. The RAM simulation models in ``rtl/models/`` read up to four plusargs ``+ram_faultN=SCOPE:BIT:KIND[:UNTIL_NS]``, for N from 0 to 3. The RAM that a plusarg names returns one bit of every read word stuck or inverted, until the given time. The bench touches nothing inside the design. It reads the same plusargs and predicts what each fault does to copies, counters, status registers and BIST results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - SCOPE
+     - ``u_partitionP.u_overlay_ram`` for the overlay RAM of partition P, ``u_partitionP.gen_port[K].u_ramB`` for queue RAM B (0 to 2) of local port K
+   * - BIT
+     - bit of the RAM word, 0 to 255 in the overlay RAM and 0 to 63 in a queue RAM
+   * - KIND
+     - ``0`` or ``1`` for a bit stuck at that value, ``flip`` for an inverted bit
+   * - UNTIL_NS
+     - simulation time at which the fault ends, or the end of the run if left out
+
+The names of SCOPE are found in the RAM's instance path in their order, each as part of a name. A whole path would miss the RAM in a flattened netlist, where synthesis adds prefixes (``u_gen_port[1].u_queue.u_ram2.u_macro``), and the gate-level runs of sign-off use the same plusargs.
+
+The run ``+test=faults`` has three phases:
+
+* Traffic. Every partition gets two groups with all ports as members. In group 1 each overlay fault's bit is written at the value that the fault changes, and the port's field then fails parity. In group 2 it is written at the stuck value. The faulty overlay words are read back through the staging registers, 32 headers are sent, and every copy, ``PARITY_ERRORS`` of each partition and IRQ_STATUS bit 2 are checked.
+* BIST. One run starts at the end of each fault window, or one run after the traffic if no window ends. A partition with an active fault must fail and every other partition must pass, in BIST_STATUS, STATUS and PART_STATUS. A failed run raises no interrupt, the cleared overlay words read back through the faults, and the fail bits stay after the resume.
+* Traffic again after the last run.
+
+The predictions assume the same active faults for a whole phase. A window that ends inside a phase therefore fails the run.
+
+The run in the design files has the three faults below. Its traffic phase ends before edge 2,500, and a BIST run with its checks takes about 3,900 cycles, so the two windows end at 3,000 ns and 7,500 ns. The whole run takes 13,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - plusarg
+     - fault
+     - outcome
+   * - ``ram_fault0=u_partition0.u_overlay_ram:141:0:7500``
+     - partition 0, overlay bit 141 (port 2, requester ID bit 6) stuck at 0
+     - The field of port 2 in group 1 fails parity on every header and is skipped and counted. Partition 0 fails the first BIST run and passes the second.
+   * - ``ram_fault1=u_partition0.gen_port[1].u_ram2:60:1:3000``
+     - partition 0, queue RAM 2 of port 1, bit 60 stuck at 1
+     - Bit 60 holds only the BIST pattern. Every copy at port 1 is counted and delivered unchanged. The fault ends before the first BIST run.
+   * - ``ram_fault2=u_partition5.gen_port[2].u_ram0:17:flip``
+     - partition 5, queue RAM 0 of port 2 (egress port 22), bit 17 inverted
+     - Every copy at port 22 is counted and delivered with copy bit 17 (address bit 19) inverted. Partition 5 fails both BIST runs.
+
+Partition 0's first BIST run sees only a bit stuck at 0. Such a fault shows in the r1 reads of elements 2 and 4 and not in the last element. The run then fails only if the all-ones compare works and the fail flag holds the mismatch to the end of the run. A bit read as 1 would also fail the last r0 compare and hide both.
+

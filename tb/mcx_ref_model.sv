@@ -124,6 +124,14 @@ package mcx_ref_pkg;
     bit          rejudge_on_change;
     overlay_entry_t overlay [PARTITIONS * GROUPS][$];
 
+    // RAM FAULTS, AS READS SEE THEM
+    word_t        overlay_zero [PARTITIONS];
+    word_t        overlay_one [PARTITIONS];
+    word_t        overlay_flip [PARTITIONS];
+    logic [191:0] queue_zero [PORTS];         // three queue RAM words of a port, RAM 0 lowest
+    logic [191:0] queue_one [PORTS];
+    logic [191:0] queue_flip [PORTS];
+
     // ORDERING TABLES
     bit         order_valid [PORTS][INGRESS];
     logic [9:0] order_sequence [PORTS][INGRESS];
@@ -179,6 +187,7 @@ package mcx_ref_pkg;
       stray_injected = 0;
       order_refused = 0;
       optional_seen = 0;
+      clear_faults();
       reset(0);
     endfunction
 
@@ -235,6 +244,33 @@ package mcx_ref_pkg;
         parity_errors[p] = 0;
         stray_releases[p] = 0;
       end
+    endfunction
+
+    // RAM FAULTS
+    function void clear_faults();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        overlay_zero[p] = '0;
+        overlay_one[p] = '0;
+        overlay_flip[p] = '0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        queue_zero[p] = '0;
+        queue_one[p] = '0;
+        queue_flip[p] = '0;
+      end
+    endfunction
+
+    function word_t overlay_read(int partition, word_t word);
+      return ((word & ~overlay_zero[partition]) | overlay_one[partition]) ^ overlay_flip[partition];
+    endfunction
+
+    // A copy as its queue RAMs return it. Unused bits of the third RAM are written 0 outside BIST.
+    function copy_t queue_read(int port, copy_t copy, output bit parity_error);
+      logic [191:0] words;
+      words = {^copy[143:126], 45'b0, copy[143:126], ^copy[125:63], copy[125:63], ^copy[62:0], copy[62:0]};
+      words = ((words & ~queue_zero[port]) | queue_one[port]) ^ queue_flip[port];
+      parity_error = (^words[63:0]) || (^words[127:64]) || (^words[191:128]);
+      return {words[145:128], words[126:64], words[62:0]};
     endfunction
 
     // CONFIGURATION
@@ -331,7 +367,7 @@ package mcx_ref_pkg;
         end else begin
           overlay_entry_t entry;
           entry = overlay_now(partition, int'(data[5:0]));
-          stage[partition] = entry.word;
+          stage[partition] = overlay_read(partition, entry.word);
           stage_defined[partition] = entry.defined;
         end
       end else if (index >= R_BASE_HIGH && index < R_BASE_HIGH + 4) begin
@@ -437,7 +473,7 @@ package mcx_ref_pkg;
         if (delivered) begin
           word = overlay_now(p / 4, group);
           if (!word.defined) $fatal(1, "bench: header to group %0d before partition %0d was configured", group, p / 4);
-          field = word.word[64*(p%4) +: 64];
+          field = overlay_read(p / 4, word.word) >> (64 * (p % 4));
           if (^field) begin
             parity_errors[p / 4]++;
             irq_partition = 1;
@@ -557,17 +593,18 @@ package mcx_ref_pkg;
     endfunction
 
     // EGRESS
-    function bit copy_matches(int id, int port, copy_t data);
+    function bit copy_matches(int id, int port, copy_t data, output bit parity_error);
       header_t entry;
       int      index;
       entry = headers[id];
       index = (port / 4) * GROUPS + entry.group;
-      if (data[143:128] !== entry.ptr) return 0;
+      parity_error = 0;
       for (int k = overlay[index].size() - 1; k >= 0; k--) begin
         logic [63:0] field;
         if (overlay[index][k].defined) begin
-          field = overlay[index][k].word[64*(port%4) +: 64];
-          if (port_member(field) && data[127:0] === rewrite(entry.hdr, field, base_high[port])) return 1;
+          field = overlay_read(port / 4, overlay[index][k].word) >> (64 * (port % 4));
+          if (port_member(field) && data === queue_read(port, {entry.ptr, rewrite(entry.hdr, field, base_high[port])}, parity_error))
+            return 1;
         end
         if (overlay[index][k].edge_index < entry.accept_edge) break;
       end
@@ -577,15 +614,19 @@ package mcx_ref_pkg;
     function copy_t predicted_copy(int id, int port);
       header_t entry;
       overlay_entry_t word;
+      logic [63:0] field;
+      bit parity_error;
       entry = headers[id];
       word = overlay_at(port / 4, entry.group, entry.accept_edge + 1);
-      return {entry.ptr, rewrite(entry.hdr, word.word[64*(port%4) +: 64], base_high[port])};
+      field = overlay_read(port / 4, word.word) >> (64 * (port % 4));
+      return queue_read(port, {entry.ptr, rewrite(entry.hdr, field, base_high[port])}, parity_error);
     endfunction
 
     // Check a copy taken at egress; returns its slot, or -1.
     function int take_copy(int port, copy_t data, longint edge_index);
       int id;
       header_t entry;
+      bit parity_error;
       copies_checked++;
       if (edge_index >= trace_from && edge_index <= trace_to)
         $display("TRACE edge %0d copy port %0d ptr %h hdr %h", edge_index, port, data[143:128], data[127:0]);
@@ -596,7 +637,7 @@ package mcx_ref_pkg;
         end
         id = expected[port][0];
         entry = headers[id];
-        if (copy_matches(id, port, data)) break;
+        if (copy_matches(id, port, data, parity_error)) break;
         if (entry.optional) begin
           resolve_dropped(id);
           continue;
@@ -610,6 +651,10 @@ package mcx_ref_pkg;
         return -1;
       end
       void'(expected[port].pop_front());
+      if (parity_error) begin
+        parity_errors[port / 4]++;
+        irq_partition = 1;
+      end
       if (entry.optional) begin
         resolve_delivered(id);
         entry = headers[id];

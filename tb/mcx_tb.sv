@@ -545,7 +545,7 @@ module mcx_tb;
   endtask
 
   // Done bits stay set from an earlier run, so the partition states are polled.
-  task automatic wait_bist_done(int limit = 20000);
+  task automatic wait_bist_done(int limit = 20000, logic [7:0] failed = 8'h00);
     logic [31:0] data;
     longint start;
     start = edge_count;
@@ -560,7 +560,8 @@ module mcx_tb;
       end while (data[1:0] != 2'd3);
     end
     ahb_read(STATUS, data);
-    if (data[23:16] != 8'hFF || data[31:24] != 0) fail($sformatf("edge %0d: STATUS %h after BIST", edge_count, data));
+    if (data[23:16] != 8'hFF || data[31:24] != failed)
+      fail($sformatf("edge %0d: STATUS %h after BIST, expected fail bits %h", edge_count, data, failed));
   endtask
 
   task automatic resume_partitions();
@@ -568,12 +569,16 @@ module mcx_tb;
     model.resume_bound();
   endtask
 
+  // A RAM fault shows in the cleared word too.
   task automatic check_overlay_cleared(int group);
     for (int p = 0; p < PARTITIONS; p++) begin
+      word_t cleared;
+      cleared = model.overlay_read(p, '0);
       ahb_write(partition_address(p, R_OVERLAY_CMD), 32'(group));
       for (int k = 0; k < 8; k++)
-        expect_read(partition_address(p, R_STAGE + k), 32'h0, $sformatf("overlay word of group %0d after BIST", group));
-      model.stage[p] = '0;
+        expect_read(partition_address(p, R_STAGE + k), cleared[32*k +: 32],
+                    $sformatf("overlay word of group %0d in partition %0d after BIST", group, p));
+      model.stage[p] = cleared;
       model.stage_defined[p] = 1;
     end
   endtask
@@ -647,6 +652,7 @@ module mcx_tb;
       "crossing": test_crossing();
       "window": test_window();
       "shift": test_shift();
+      "faults": test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

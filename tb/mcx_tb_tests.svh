@@ -1089,3 +1089,227 @@ task automatic test_shift();
   $display("FIGURE shift_end_ns %0d", longint'($realtime / 1ns));
   shift_data_on = 0;
 endtask
+
+// RAM FAULTS
+// The plusargs ram_fault0 to ram_fault3 (SCOPE:BIT:KIND[:UNTIL_NS]) give read faults to the RAM
+// models, which find their RAM by the names in SCOPE. The bench reads the same plusargs to predict
+// the outcome, so SCOPE must name the partition (u_partitionP) and either the overlay RAM
+// (u_overlay_ram) or a queue RAM (gen_port[K] and u_ramB).
+typedef struct {
+  string   text;
+  int      partition;
+  bit      overlay;
+  int      port;                       // local port of a queue RAM
+  int      bank;
+  int      position;                   // bit of the RAM word
+  int      kind;                       // 0 or 1 stuck, 2 inverted
+  realtime end_time;
+} ram_fault_t;
+
+localparam realtime NO_END = 1.0e18;
+
+function automatic string text_field(string text, byte separator, int index);
+  int start;
+  int count;
+  start = 0;
+  count = 0;
+  for (int i = 0; i <= text.len(); i++) begin
+    if (i == text.len() || text[i] == separator) begin
+      if (count == index) return text.substr(start, i - 1);
+      count++;
+      start = i + 1;
+    end
+  end
+  return "";
+endfunction
+
+// The number after prefix in name (gen_port[1] after gen_port[), else -1.
+function automatic int name_number(string name, string prefix);
+  string digits;
+  if (name.len() <= prefix.len() || name.substr(0, prefix.len() - 1) != prefix) return -1;
+  digits = name.substr(prefix.len(), name.len() - 1);
+  if (digits[0] < "0" || digits[0] > "9") return -1;
+  return digits.atoi();
+endfunction
+
+function automatic void read_faults(output ram_fault_t faults [$]);
+  faults.delete();
+  for (int n = 0; n < 4; n++) begin
+    ram_fault_t fault;
+    string text;
+    string scope;
+    string kind;
+    string ending;
+    string position;
+    if (!$value$plusargs($sformatf("ram_fault%0d=%%s", n), text)) continue;
+    fault.text = text;
+    fault.partition = -1;
+    fault.overlay = 0;
+    fault.port = -1;
+    fault.bank = -1;
+    scope = text_field(text, ":", 0);
+    for (int k = 0; text_field(scope, ".", k) != ""; k++) begin
+      string name;
+      name = text_field(scope, ".", k);
+      if (name_number(name, "u_partition") >= 0) fault.partition = name_number(name, "u_partition");
+      else if (name == "u_overlay_ram" || name == "u_overlay") fault.overlay = 1;
+      else if (name_number(name, "gen_port[") >= 0) fault.port = name_number(name, "gen_port[");
+      else if (name_number(name, "u_ram") >= 0) fault.bank = name_number(name, "u_ram");
+    end
+    position = text_field(text, ":", 1);
+    kind = text_field(text, ":", 2);
+    ending = text_field(text, ":", 3);
+    fault.position = position == "" ? -1 : position.atoi();
+    fault.kind = kind == "0" ? 0 : kind == "1" ? 1 : kind == "flip" ? 2 : -1;
+    fault.end_time = ending == "" ? NO_END : ending.atoreal() * 1ns;
+    if (fault.partition < 0 || fault.partition >= PARTITIONS || fault.kind < 0 || fault.position < 0
+        || (fault.overlay && fault.position > 255)
+        || (!fault.overlay && (fault.port < 0 || fault.port > 3 || fault.bank < 0 || fault.bank > 2 || fault.position > 63)))
+      $fatal(1, "bench: ram_fault%0d=%s names no RAM bit of a partition", n, text);
+    faults.push_back(fault);
+  end
+endfunction
+
+function automatic bit fault_active(ram_fault_t fault);
+  return $realtime < fault.end_time;
+endfunction
+
+// The reference model applies the faults that are active now to every read it predicts.
+function automatic void set_fault_masks(ram_fault_t faults [$]);
+  model.clear_faults();
+  foreach (faults[n]) begin
+    int p;
+    int b;
+    if (!fault_active(faults[n])) continue;
+    p = faults[n].partition;
+    b = faults[n].position;
+    if (faults[n].overlay) begin
+      case (faults[n].kind)
+        0: model.overlay_zero[p][b] = 1'b1;
+        1: model.overlay_one[p][b] = 1'b1;
+        default: model.overlay_flip[p][b] = 1'b1;
+      endcase
+    end else begin
+      p = 4 * p + faults[n].port;
+      b = 64 * faults[n].bank + b;
+      case (faults[n].kind)
+        0: model.queue_zero[p][b] = 1'b1;
+        1: model.queue_one[p][b] = 1'b1;
+        default: model.queue_flip[p][b] = 1'b1;
+      endcase
+    end
+  end
+endfunction
+
+// Predictions hold only while the set of active faults stays the same.
+function automatic void check_windows(ram_fault_t faults [$], realtime start, string what);
+  foreach (faults[n])
+    if (faults[n].end_time > start && faults[n].end_time <= $realtime)
+      fail($sformatf("%s: the window of ram_fault %s ends within it", what, faults[n].text));
+endfunction
+
+// Each overlay fault's bit is written at the other value than the stuck one where the fault
+// should show, and at the stuck value where it should not. An inverting fault always shows.
+function automatic word_t fault_word(int partition, bit shown, ram_fault_t faults [$]);
+  word_t word;
+  word = random_word(4'hF);
+  foreach (faults[n]) begin
+    int field;
+    int parity_bit;
+    if (!faults[n].overlay || faults[n].partition != partition || faults[n].kind == 2) continue;
+    field = 64 * (faults[n].position / 64);
+    parity_bit = field + (faults[n].position % 64 == 63 ? 62 : 63);
+    word[faults[n].position] = shown ? !faults[n].kind[0] : faults[n].kind[0];
+    if (^word[field +: 64]) word[parity_bit] = !word[parity_bit];
+  end
+  return word;
+endfunction
+
+// Overlay fields that fail parity are skipped and counted. Queued copies that fail are counted and
+// still delivered, with the faulty bit.
+task automatic fault_traffic(ram_fault_t faults [$], string what);
+  realtime start;
+  int counted [PARTITIONS];
+  start = $realtime;
+  for (int k = 0; k < 32; k++) send_group(1 + k % 2, k);
+  wait_sent();
+  wait_quiet();
+  for (int p = 0; p < PARTITIONS; p++) counted[p] = model.parity_errors[p];
+  drain(what);
+  foreach (faults[n]) begin
+    if (fault_active(faults[n]) && counted[faults[n].partition] == 0)
+      fail($sformatf("%s: ram_fault %s is active and no parity error is due", what, faults[n].text));
+  end
+  for (int p = 0; p < PARTITIONS; p++)
+    if (counted[p] > 0) $display("NOTE %s: partition %0d counted %0d parity errors by edge %0d", what, p, counted[p], edge_count);
+  check_windows(faults, start, what);
+endtask
+
+// March C- reads every bit as 0 and as 1, so any active fault fails its partition's run. A
+// failed run raises no interrupt and counts no parity error. The overlay words are written again
+// only before traffic, which saves some 1,000 cycles a run.
+task automatic fault_bist(ram_fault_t faults [$], string what, bit rewrite);
+  logic [7:0] failing;
+  realtime start;
+  start = $realtime;
+  failing = '0;
+  foreach (faults[n]) if (fault_active(faults[n])) failing[faults[n].partition] = 1'b1;
+  $display("NOTE %s: edge %0d, partitions expected to fail %b", what, edge_count, failing);
+  tap_request_bist();
+  wait_bist_done(20000, failing);
+  check_tap_status({2'b00, failing, 8'hFF}, {what, ": TAP"});
+  for (int p = 0; p < PARTITIONS; p++)
+    expect_read(partition_address(p, R_PART_STATUS), {28'h0, 1'b1, failing[p], 2'd3},
+                $sformatf("%s: PART_STATUS of partition %0d", what, p));
+  expect_read(STATUS, {failing, 8'hFF, 16'h00FF}, {what, ": STATUS"});
+  check_counters(what);
+  check_overlay_cleared(1);
+  if (rewrite) rewrite_overlays();
+  resume_partitions();
+  cycles(20);
+  expect_read(STATUS, {failing, 8'hFF, 16'h0000}, {what, ": STATUS after resume"});
+  $display("NOTE %s: resumed at edge %0d", what, edge_count);
+  check_windows(faults, start, what);
+endtask
+
+task automatic test_faults();
+  ram_fault_t faults [$];
+  realtime ends [$];
+
+  max_cycles = 30000;
+  read_faults(faults);
+  if (faults.size() == 0) fail("faults: no ram_fault plusarg");
+  set_fault_masks(faults);
+  tap.move(1'b0);
+
+  // traffic through every fault
+  standard_window();
+  for (int p = 0; p < PARTITIONS; p++) begin
+    write_overlay(p, 1, fault_word(p, 1, faults));
+    write_overlay(p, 2, fault_word(p, 0, faults));
+  end
+  set_group_enable(64'h6);
+  randomize_base_high();
+  egress.set_ready(100);
+  egress.release_delay_min = 1;
+  egress.release_delay_max = 4;
+  foreach (faults[n]) begin
+    if (!faults[n].overlay) continue;
+    ahb_write(partition_address(faults[n].partition, R_OVERLAY_CMD), 32'h1);
+    for (int k = 0; k < 8; k++)
+      expect_model_read(partition_address(faults[n].partition, R_STAGE + k), {"overlay word read through ", faults[n].text});
+  end
+  fault_traffic(faults, "faults in traffic");
+
+  // One BIST run at the end of each fault window, or one run if no window ends.
+  foreach (faults[n]) if (faults[n].end_time < NO_END) ends.push_back(faults[n].end_time);
+  if (ends.size() == 0) ends.push_back($realtime);
+  ends = ends.unique();
+  ends.sort();
+  foreach (ends[k]) begin
+    while ($realtime < ends[k]) @(tick);
+    set_fault_masks(faults);
+    fault_bist(faults, $sformatf("BIST from %0.0f ns", ends[k] / 1ns), k == ends.size() - 1);
+  end
+  fault_traffic(faults, "faults after BIST");
+endtask
