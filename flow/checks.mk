@@ -177,6 +177,31 @@ check-targets-bad:
 	grep -q '^1 passed, 10 failed$$' $(CHECKS)/targets_bad.txt
 	@echo "the bad targets case fails as it should"
 
+# CELL BREAKDOWN
+# The cells that each level adds after synthesis, by kind and by stage. Every numbered stage script
+# of a level has its database dumped, and the last stage's is the final database.
+BREAKDOWN := $(CHECKS)/cell_breakdown
+
+# $(call breakdown_dumps,LEVEL,BUILD,TOP)
+define breakdown_dumps
+mkdir -p $(BREAKDOWN)/$(1)
+rm -f $(BREAKDOWN)/$(1)/*.tsv
+for script in $$(ls flow/$(1)/[0-9]*_*.tcl | sort -V); do \
+  stage=$$(basename $$script .tcl); database=$(2)/$$stage.odb; \
+  case $$stage in *_final) database=$(2)/final/$(3).odb ;; esac; \
+  BREAKDOWN_DB=$$database BREAKDOWN_DUMP=$(BREAKDOWN)/$(1)/$$stage.tsv \
+    $(call layout,flow/cell_breakdown.tcl,$(BREAKDOWN)/$(1)/$$stage.log); \
+done
+endef
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(call breakdown_dumps,partition,$(PB),$(PARTITION_TOP))
+	$(call breakdown_dumps,top,$(TB),$(TOP_TOP))
+	python3 scripts/cell_breakdown.py --level partition $(PB)/synth/synth.v flow/partition $(BREAKDOWN)/partition \
+	  --level top $(TB)/synth/synth.v flow/top $(BREAKDOWN)/top --out $(CHECKS)/cell_breakdown.rst > /dev/null
+	cat $(CHECKS)/cell_breakdown.rst
+
 # ALL
 # Every check runs even where one before it fails, and the bad cases follow.
 OWN_CHECKS := scan-sim-partition scan-sim-top xcheck flat-timing check-targets

@@ -210,3 +210,26 @@ signoff-partition-shift: partition
 .PHONY: equivalence
 equivalence: $(PB)/9_place_equivalence.v $(PB)/synth/synth.v
 	$(call equivalence,$(PARTITION_TOP),$(PARTITION_SYNTH_RTL),$(PARTITION_RAM_LIBERTY),$<,$(PB)/synth/stages,$(PB)/equivalence)
+
+# FINAL TIMING
+# Setup at SS and hold at FF in functional mode, one corner a session, extracted and constrained as
+# sign-off does it, then compared with sign-off's last run by endpoint. Like the own checks, it runs
+# on the final layout as built and rebuilds none of it.
+PARTITION_SIGNOFF_OUT ?= build/signoff/$(PARTITION_TOP)
+
+# $(call open_timing,SCRIPT,LOG): the script in OpenROAD, whose extraction and timer sign-off uses.
+define open_timing
+openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+.PRECIOUS: $(PB)/final_timing/%.md5
+$(PB)/final_timing/%.md5: FORCE
+	$(call stamp,$(PB)/final/$(PARTITION_TOP).def flow/final_timing.tcl $(PARTITION_SCRIPTS) \
+	  $(PARTITION_MODE_SDC),$(LAYOUT_VERSION))
+
+$(PB)/final_timing/timing_%.txt: $(PB)/final_timing/%.md5
+	TIMING_LEVEL=partition TIMING_CORNER=$* $(call open_timing,flow/final_timing.tcl,$(PB)/final_timing/$*.log)
+
+.PHONY: final-timing-partition
+final-timing-partition: $(PB)/final_timing/timing_SS.txt $(PB)/final_timing/timing_FF.txt
+	python3 scripts/compare_timing.py $(PB)/final_timing $(PARTITION_SIGNOFF_OUT) | tee $(PB)/final_timing/compare.txt

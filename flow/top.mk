@@ -175,3 +175,19 @@ check-top-floorplan-bad:
 	@echo "the bad top floorplan case fails as it should"
 
 ci-top: top-place check-top-floorplan check-top-floorplan-bad
+
+# FINAL TIMING
+# As at the partition, with each partition by its view at the same corner.
+TOP_SIGNOFF_OUT ?= build/signoff/$(TOP_TOP)
+
+.PRECIOUS: $(TB)/final_timing/%.md5
+$(TB)/final_timing/%.md5: FORCE
+	$(call stamp,$(TB)/final/$(TOP_TOP).def flow/final_timing.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+	  $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS),$(LAYOUT_VERSION))
+
+$(TB)/final_timing/timing_%.txt: $(TB)/final_timing/%.md5
+	TIMING_LEVEL=top TIMING_CORNER=$* $(call open_timing,flow/final_timing.tcl,$(TB)/final_timing/$*.log)
+
+.PHONY: final-timing-top
+final-timing-top: $(TB)/final_timing/timing_SS.txt $(TB)/final_timing/timing_FF.txt
+	python3 scripts/compare_timing.py $(TB)/final_timing $(TOP_SIGNOFF_OUT) | tee $(TB)/final_timing/compare.txt
