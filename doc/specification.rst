@@ -154,7 +154,16 @@ Scan and clocks
 
 Every functional flop except the synchronizers' and the TAP's is a muxed scan flop. Each partition has 8 chains, stitched by location after a first placement and balanced. The two partitions of one phase are joined into 8 chains at the top, and the top has 4 chains of its own, 36 in all. Each level has a clock mux wrapper in which ``test_mode`` selects ``scan_clk`` over ``clk``. Clock gates carry a test enable driven by ``scan_en``. No chain ends on a synchronizer's first stage.
 
-The top's tree on ``clk`` reaches the partitions' clock pins and, through the clock mux, the top's own registers. A partition's registers see the clock about 310 ps after its pin at SS (the mean of its view's clock tree paths), so the tree is balanced on register arrivals: after the tree is built, each leaf whose registers arrive early, and each partition whose registers do, gets delay buffers ahead of its driver until all are within 15 ps of a common target. The top's clock gates are ICGx3, since a gated branch behind an ICGx1 arrived about 100 ps late and the tree could not even it out.
+The top's tree on ``clk`` reaches the partitions' clock pins and, through the clock mux, the top's own registers. A partition's registers see the clock about 350 ps after its pin at SS and 190 ps at FF (the mean of its view's clock tree paths), so the tree is balanced on register arrivals: after the tree is built, each leaf whose registers arrive early, and each partition whose registers do, gets delay buffers ahead of its driver until all are within 15 ps of a common target. The top's clock gates are ICGx3, since a gated branch behind an ICGx1 arrived about 100 ps late and the tree could not even it out.
+
+The tree builder's tree puts the top's registers at about 970 ps at SS and 570 ps at FF, and the partitions' pins at about 620 ps and 360 ps (run top-12). At 5% OCV, and with no common path to take back at a port, that latency closes the windows of the partitions' outer inputs and of the head's inputs, whose setup at SS and hold at FF sum to 15 to 35 ps. We designed a trunk of our own in its place and measured it on routed layouts:
+
+* A root buffer at the ``clk`` pin, repeaters east along the spine to its middle, a driver between each pair of columns, and a driver on the spine at each column that reaches the column's two ``clk`` pins with equal wires, on M6 and M7 at twice the spacing. The partitions' ``clk`` pins already stand at the middle of their spine edges.
+* Each stage costs 40 to 50 ps at SS with a BUFx12f over 100 um of M6 (about 14 fF and 1.3 kOhm with its vias), so the 680 um from the pin to the far columns took 435 to 480 ps in nine stages. Wider wire (0.16 um on M6 and M7, the kit's next width; its extraction reads a wire of twice the minimum width as none at all) and LVT drivers took this to 320 to 345 ps, and the partitions' registers to about 690 ps at SS.
+* The trunk's delay is partly wire, which does not scale between corners, while the top's tree and the partition's own are cells. Balanced at SS, the partitions' registers came 60 ps after the top's at FF (0.72 of their SS figure against 0.53), which takes more from a window than the shorter latency gives back.
+* With the clock mux moved to the spine's middle, so that the top's registers and the partitions share the first half of the trunk, the corners tracked (within 20 ps), but the top's registers stood at 830 ps at SS, and the outer inputs' windows came out at 5 ps before the ECO stages, against 22 ps for the tree builder's tree.
+
+The flow keeps the tree builder's tree and its balance (run top-12 has the figures of each trial).
 
 The fabric clock and the scan clocks are asynchronous to each other, and ``tck`` to both. The four scan phases are a quarter period (2.5 ns) apart. Paths between different phases therefore have 2.5 ns of hold margin by construction, and only paths within one phase (the top's chain joints across the spine and the top's tree against a partition's tree) are hold-critical at FF.
 
@@ -187,7 +196,8 @@ Timing budgets
 
 * Top ports: 500 ps input delay on ``in_*`` and ``ahb_*``, 450 ps on ``rel_*`` and ``eg_ready``, 450 ps output delay on ``eg_valid`` and ``eg_data``, 500 ps on ``in_ready``, ``free_*`` and the AHB outputs. Test and interrupt ports get half their clock's period.
 * Partition spine ports are registered on both sides and get 500 ps each way, except that the partition's spine outputs are held to 650 ps, with the top's 12 fF of wire as their load: the returns of the far partitions cross some 570 ps of the top's wire to their return registers by the head.
-* Outer ports get the top's budget plus 30 ps for the top's port buffer and wire. Their hold is met against an arrival 50 ps ahead of the partition's clock. The top's reference register and a partition's registers are clocked through different branches of a tree of about 0.85 ns, so at 5% OCV an early reference and a late partition clock stand far apart with no common path to take back, and the hold delay must sit inside the partition, on its short paths, where it costs the long ones no setup.
+* Outer ports get the top's budget plus 30 ps for the top's port buffer and wire. Their hold is met against an arrival 50 ps ahead of the partition's clock. The top's reference register and a partition's registers are clocked through different branches of a tree of about 0.95 ns, so at 5% OCV an early reference and a late partition clock stand far apart with no common path to take back, and the hold delay must sit inside the partition, on its short paths, where it costs the long ones no setup.
+* The split of the outer inputs was checked against both levels' windows on the same paths, setup at SS and hold at FF summed: the partition's is 30 ps (its queue RAM read enables behind ``eg_ready``, +20.3 and +9.3 ps) and the top's 15 to 35 ps from its ports to the partitions' pins (runs partition-09 and top-12). Moving budget between the levels does not widen either window, because the top reads the partition's view, whose arcs carry the partition's own delays and not its budget. With 490 ps on the outer inputs (and 14 ps of routed hold margin) the partition kept +12.1 ps of setup and +13.2 ps of hold, its paths behind ``eg_ready`` came out only 1.8 ps faster, and the top, built again on the new views, read -33 ps of setup into partition 5 (run top-12). The split stays at 480 ps. The outer outputs keep 265 ps of setup inside the partition and about 80 ps at the top, so neither side binds there.
 * Uncertainty 30 ps for setup and 8 ps for hold on every clock, 5% OCV, and 10% on the RAMs, which have a typical view only.
 * SLVT cells at most 25% of the cells.
 

@@ -191,3 +191,20 @@ $(TB)/final_timing/timing_%.txt: $(TB)/final_timing/%.md5
 .PHONY: final-timing-top
 final-timing-top: $(TB)/final_timing/timing_SS.txt $(TB)/final_timing/timing_FF.txt
 	python3 scripts/compare_timing.py $(TB)/final_timing $(TOP_SIGNOFF_OUT) | tee $(TB)/final_timing/compare.txt
+
+# CLOCK ARRIVALS AND PORT WINDOWS
+# The registers' clock arrivals and each partition's and the head's worst setup and hold at its
+# ports, on the final layout as sign-off reads it, one corner a session.
+.PRECIOUS: $(TB)/final_timing/clock_%.md5
+$(TB)/final_timing/clock_%.md5: FORCE
+	$(call stamp,$(TB)/final/$(TOP_TOP).def flow/top/clock_report.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+	  $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIBS),$(LAYOUT_VERSION))
+
+$(TB)/final_timing/clock_%.txt: $(TB)/final_timing/clock_%.md5
+	REPORT_CORNER=$* REPORT_DB=$(TB)/final/$(TOP_TOP).def REPORT_EXTRACT=1 REPORT_OUT=$(TB)/final_timing \
+	  $(call open_timing,flow/top/clock_report.tcl,$(TB)/final_timing/clock_$*.log)
+	grep -A 200 '^corner ' $(TB)/final_timing/clock_$*.log > $@
+
+.PHONY: clock-report-top
+clock-report-top: $(TB)/final_timing/clock_SS.txt $(TB)/final_timing/clock_FF.txt
+	cat $^
