@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all
 all: partition
@@ -20,7 +21,7 @@ ci:
 # Both levels from a clean checkout to GDS, the sign-off command on each in both modes, then the
 # project's own checks. Every step runs even where one before it fails, and the target fails at
 # the end if any did. Each miss stands in signoff/pending with its figure.
-SIGNOFF_STEPS := signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks
+SIGNOFF_STEPS := signoff-partition signoff-partition-shift signoff-top signoff-top-shift own-checks handoff
 
 .PHONY: signoff
 signoff:

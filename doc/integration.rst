@@ -1,45 +1,140 @@
 Integration notes
 =================
 
-donaghadee-mcx is delivered as one hard block, ``mcx_top``, with the eight partitions already placed inside it. This note lists what the chip needs to know to place it, connect it and bring it up. Ports and registers are in the interface document.
+donaghadee-mcx is delivered as one hard block, ``mcx_top``, with its eight partitions (``mcx_partition``, instances ``u_partition0`` to ``u_partition7``) already placed inside it. The die is 769.122 x 200.61 um and a partition 182.52 x 91.26 um. These notes give what the chip needs to place the block, connect it, feed it and bring it up. Ports and registers are in the interface document.
+
+The hand-off set was collected from the layouts of runs partition-09 and top-11, which run top-13 rebuilt unchanged from a clean checkout of commit b9e48b6. The partition's GDS, LEF and Liberty files and the top's GDS carry the same SHA-256 sums as the inputs that the top's whole sign-off run recorded (run top-11). Sign-off figures below are those of run top-13, which equal those of runs partition-09 and top-11.
 
 Views
 -----
 
-``make signoff`` builds every view from a clean checkout. The hand-off set is:
+``make handoff`` copies every view of both levels into ``build/handoff/partition`` and ``build/handoff/top`` and writes ``build/handoff/manifest.txt``, which lists each file with its size in bytes and its SHA-256 sum. ``make signoff`` runs it as its last step. It takes the views from the final stages and rebuilds none of them unless an input has changed. It fails if a view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - file (``LEVEL`` is ``mcx_partition`` or ``mcx_top``)
+     - how it was made
+   * - GDS
+     - ``LEVEL.gds``
+     - The routed DEF streamed with the kit's layer map and cell layouts. The top's holds the partition's GDS. The RAMs have no layout in the kit and stay empty cells.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Written by the router from the final database. Every used layer is blocked, and the pins stand on the edges (see Layers).
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timed by the router on its own extraction of the final layout, functional mode, one corner a session, with no driving cells on the inputs. The top's views read the partition's views of the same corner.
+   * - netlist
+     - ``LEVEL.v``
+     - Final netlist, without taps, decaps and fillers. The top's netlist instantiates ``mcx_partition`` eight times and is read with the partition's netlist beside it.
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted in OpenROAD from the final DEF with sign-off's via resistances, one session per corner.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode as the final stage wrote them, with every clock, case analysis and port delay resolved.
+   * - scan chains
+     - ``LEVEL_scan_chains.txt``
+     - Written from the stitch stage's chain lists, checked against the final netlist (see Scan).
+   * - shift phases
+     - ``mcx_top_shift_phases.txt``
+     - Worst shift-mode hold at FF and setup at SS by phase boundary, read from the top's last sign-off run (see Scan).
+
+The kit has one extraction rules set for ASAP7, with no corner of its own, and sign-off extracts every corner with it. The three SPEF files of a level are therefore equal apart from their date line, and the corner is carried by the Liberty and the cell libraries alone. The Liberty views were timed on the router's extraction, which reads the top's long spine wires up to 22 ps faster than the SPEF files do (Tools, section Notes). The SPEF files are the ones to use for chip-level timing.
+
+Each Liberty view is of functional mode. The partition's clock mux lies inside its view, so its ports carry arcs from ``clk`` and from ``scan_clk``. In shift mode the top is timed on its own constraints (``mcx_top_shift.sdc``).
+
+Layers
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - partition
-     - top
-   * - GDS
-     - ``build/partition/final/mcx_partition.gds``
-     - ``build/top/final/mcx_top.gds``, with the partitions merged
-   * - LEF
-     - ``build/partition/views/mcx_partition.lef``
-     - ``build/top/views/mcx_top.lef``
-   * - Liberty (SS, TT, FF)
-     - ``build/partition/views/mcx_partition_{ss,tt,ff}.lib``
-     - ``build/top/views/mcx_top_{ss,tt,ff}.lib``
-   * - netlist, SPEF, SDC per mode
-     - ``build/partition/final/``
-     - ``build/top/final/``
-   * - scan chain description
-     - ``build/partition/scan_chains.txt``
-     - ``build/top/scan_chains.txt``
+   * - layer
+     - partition abstract
+     - top abstract
+   * - M1 to M5
+     - blocked over the whole partition
+     - blocked over the whole die
+   * - M6
+     - blocked except a band 33.0 um high along the spine edge, where only the partition's M6 supply straps stand (horizontal, 0.288 um wide, a VDD and VSS pair every 5.4 um across the whole partition)
+     - blocked over the whole die
+   * - M7
+     - open
+     - blocked over the whole die
+   * - M8, M9
+     - open
+     - blocked over the whole die, carrying the supply mesh
+   * - signal pins
+     - M5 on the spine and outer edges
+     - M4 on the west edge, M5 on the north and south edges, 0.384 um deep
 
-The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``) are abstract views of the kit with a typical timing view only, and they have no layout. Their timing is derated by 10%, and their power is taken from the requirement's per-instance figures, so every power and drop figure is an estimate.
+The top routes its broadcast and release buses on M6 over each partition's band, between the partition's own supply pairs, and on M7 over the partitions. No chip wire may cross the block on any layer. Note that the top's supply pins in its abstract are only the slivers where the M8 and M9 mesh meets the die edge. The block is fed from above by bumps, as the next section gives.
 
-Each Liberty view was written in a session of its own, from an SDC without driving cells, because a view written with several corners loaded carries the slow clock-to-output at every corner. The top's views are of functional mode. Shift mode is timed on the block's own constraints (``constraints/mcx_top_shift.sdc``).
+Supply and bumps
+----------------
 
-Placement and routing
----------------------
+The block has one supply, VDD and VSS, at the kit's 0.7 V typical. It must be fed from bumps on M9, one bump at each position of the array below, so that the drop stays inside the budget of the specification (section Power and IR drop).
 
-* Ingress, AHB-Lite, slot free, test and TAP pins are on the west edge. Egress and release pins of ports 0 to 15 leave on the north edge, and of ports 16 to 31 on the south edge, each port's pins beside its own partition.
-* Signals use M1 to M7. M8 and M9 carry only power. The block must be fed from bumps on a 50 um pitch on M9, VDD and VSS alternating.
-* Inside a partition, signals use M1 to M6. The top routes its broadcast and release buses on M6 over the partitions' spine-edge band, between the partitions' own M6 supply pairs.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bump array
+     - 15 columns by 4 rows, 60 bumps (30 VDD, 30 VSS)
+   * - pitch
+     - 50 um in x and y
+   * - bump size
+     - 16 um
+   * - bump centres, x
+     - 34.561 um, then every 50 um to 734.561 um
+   * - bump centres, y
+     - 25.305, 75.305, 125.305 and 175.305 um
+   * - nets
+     - VDD and VSS alternate along each row and each column, with VDD at (34.561, 25.305)
+   * - feed
+     - each bump feeds the M9 straps under it (1.9 um, a VDD and a VSS strap every 6 um)
+
+The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.62% (VDD) and 1.50% (VSS) at the top in functional mode, and the project's target check puts the total with the partition's own at 2.56%, against its limit of 3% at 1.25 times the workload's power (run top-13).
+
+Power and current
+-----------------
+
+Power is sign-off's, on a simulated workload over the final netlist with its extracted parasitics, at the kit's typical corner (TT, 0.7 V, 25 C), which is sign-off's default. It was not computed at SS or FF. The functional workload is back-to-back writes to a group with all 32 members. The shift workload shifts random data through every chain at 100 MHz with the RAMs idle. Current is the power divided by 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - power at TT
+     - current at TT
+     - run
+   * - ``mcx_partition``
+     - func
+     - 33.47 mW (27.58 mW of it RAMs)
+     - 47.8 mA
+     - partition-09, top-13
+   * - ``mcx_partition``
+     - shift
+     - 6.14 mW
+     - 8.8 mA
+     - top-13
+   * - ``mcx_top``
+     - func
+     - 276.3 mW (267.7 mW of it the 8 partitions)
+     - 394.7 mA
+     - top-11, top-13
+   * - ``mcx_top``
+     - shift
+     - 53.0 mW (49.1 mW of it the 8 partitions)
+     - 75.8 mA
+     - top-13
+
+The RAMs are counted at the requirement's figures per instance (64x256 at 3.5 mW and 64x64 at 2.0 mW at full rate, 0.2 mW idle), since sign-off reads copies of their kit views without power groups. Every power, current and drop figure is therefore an estimate.
 
 Clocks
 ------
@@ -47,30 +142,254 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - pin
      - period
-     - relation
+     - waveform
+     - reaches
    * - ``clk``
      - 1.0 ns
-     - asynchronous to the others
-   * - ``scan_clk0`` to ``scan_clk3``
+     - rising at 0
+     - the top's registers (through its clock mux) and every partition's ``clk`` pin
+   * - ``scan_clk0``
      - 10 ns
-     - one tester clock in four phases a quarter period apart
+     - rising at 0 ns
+     - the top's registers in test mode, partitions 0 and 4
+   * - ``scan_clk1``
+     - 10 ns
+     - rising at 2.5 ns
+     - partitions 1 and 5
+   * - ``scan_clk2``
+     - 10 ns
+     - rising at 5.0 ns
+     - partitions 2 and 6
+   * - ``scan_clk3``
+     - 10 ns
+     - rising at 7.5 ns
+     - partitions 3 and 7
    * - ``tck``
      - 40 ns
-     - asynchronous to the others
+     - rising at 0
+     - the TAP
 
-Partitions p and p+4 run on ``scan_clk`` p, the top's own flops on ``scan_clk0``. The scan clocks must keep their phase order at the pins, since hold between the phases is met by the 2.5 ns between them.
+``clk``, the scan clocks and ``tck`` are asynchronous to each other. The four scan clocks are one tester clock in four phases and must keep their order and their quarter period at the pins. The clock muxes that ``test_mode`` drives are not glitch-free, so ``test_mode`` must only change while ``clk`` and every ``scan_clk`` are stopped.
+
+The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and pin
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - partition ``clk``
+     - 329.5 to 374.5
+     - 234.1 to 263.2
+     - 176.4 to 202.0
+   * - partition ``scan_clk``
+     - 330.3 to 375.3
+     - 234.9 to 263.9
+     - 177.1 to 202.7
+   * - top ``clk``
+     - 749.2 to 907.5
+     - 552.9 to 659.7
+     - 437.1 to 517.0
+   * - top ``tck``
+     - 142.5 to 171.0
+     - 104.4 to 124.5
+     - 82.6 to 99.8
+   * - top ``scan_clk0``, shift mode
+     - 550.0 to 638.3
+     - 391.1 to 457.3
+     - 300.9 to 356.9
+
+In shift mode ``scan_clk1`` to ``scan_clk3`` reach the partitions' ``scan_clk`` pins 271 to 473 ps after their edge at SS and 144 to 301 ps at FF, on the paths that sign-off's shift-mode reports list (run top-11), and the partition's own tree then adds its view's figures.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not from the clock pin, so the chip must add the insertion delay above to its own arrival at the pin. Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 5 fF. Every minimum delay is 0 ps, so an input must not change before the mean clock arrival at the registers, and no output is held beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - ``in_valid``, ``in_hdr``, ``in_ptr``, ``ahb_*`` inputs
+     - ``clk``
+     - 500 ps
+     -
+   * - ``in_ready``, ``free_valid``, ``free_slot``, ``ahb_*`` outputs, ``irq``
+     - ``clk``
+     -
+     - 500 ps
+   * - ``eg_ready``, ``rel_valid``, ``rel_slot``
+     - ``clk``
+     - 450 ps
+     -
+   * - ``eg_valid``, ``eg_data``
+     - ``clk``
+     -
+     - 450 ps
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, functional mode
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``test_mode``, ``scan_en``
+     - ``scan_clk0``
+     - 5 ns
+     -
+   * - ``scan_in``, ``scan_out`` of chains 4+8j to 11+8j
+     - ``scan_clk`` j
+     - 5 ns
+     - 5 ns
+   * - west-edge ports and chains 0 to 3, shift mode
+     - ``scan_clk0``
+     - 5 ns
+     - 5 ns
+   * - ``eg_*``, ``rel_*``, shift mode
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 20 ns
+     -
+   * - ``tdo``
+     - ``tck``, falling edge
+     -
+     - 20 ns
+   * - ``rst_n``, ``trst_n``
+     - none
+     - 1 ns from the pin, no hold check
+     -
 
 Resets
 ------
 
-``rst_n`` is a system reset. The ingress arbiter's slot pool and the egress link layers must be reset by the same signal, and it must stay asserted for at least 16 ``clk`` cycles and until no return for a copy sent before it can still arrive. A link layer that keeps a copy across ``rst_n`` and returns it afterwards can free a slot that is in use again. The AHB-Lite master must not start a transfer while ``rst_n`` is asserted. ``trst_n`` resets only the TAP, at once and without a synchronizer, as IEEE 1149.1 defines it. The test master must hold TMS high while it releases ``trst_n``, so that the controller stays in Test-Logic-Reset on the edges after the release.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer at the top and in each partition. ``trst_n`` resets the TAP at once and is not synchronized, as IEEE 1149.1 defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - while it is asserted
+   * - ``rst_n``
+     - 16 ``clk`` cycles, with ``clk`` running, and until no return for a copy sent before it can still arrive
+     - No port takes a transfer. ``in_ready`` and ``ahb_hreadyout`` rise within 8 cycles of its release.
+   * - ``trst_n``
+     - one ``tck`` period
+     - TMS must be held high, so that the TAP stays in Test-Logic-Reset on the edges after the release
+
+The order at power-up and between modes is:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0 for functional use, with every clock stopped.
+#. Start ``clk`` and ``tck``, assert ``rst_n`` and ``trst_n``, and release ``trst_n`` with TMS high.
+#. Release ``rst_n`` after at least 16 ``clk`` cycles. The ingress arbiter's slot pool and the egress link layers must be reset by the same signal.
+#. Make the first BIST request through the TAP only after ``rst_n`` has risen. A request that the fabric side sees before it has seen the request low since ``rst_n`` is answered as aborted, with no run.
+#. For scan, stop the clocks, raise ``test_mode``, then start the scan clocks. In test mode the reset synchronizers pass ``rst_n`` straight through, and with ``scan_en`` high no reset reaches a flop's next state.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register, selects IDCODE after Test-Logic-Reset, and is outside the scan chains (interface document, section BIST and TAP).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1DC01001 (version 0x1, part 0xDC01, manufacturer field 0x000, bit 0 set)
+   * - BIST_START
+     - 1000
+     - 1 bit. Update-DR with 1 requests a BIST run of every partition.
+   * - BIST_STATUS
+     - 1001
+     - 18 bits: [7:0] done per partition, [15:8] fail per partition, [16] request busy, [17] last request aborted
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+Note that the manufacturer field is 0, which is no assigned JEDEC identity.
 
 Scan
 ----
 
-The block has 36 chains. Chains 0 to 3 belong to the top and shift on ``scan_clk0``. Chains 4+8j to 11+8j run through partition j and then partition j+4 and shift on ``scan_clk`` j. Every scan flop has only an inverting output, so a chain inverts once per flop, and the chain description gives each chain's length. Scan inputs and outputs are timed against their own phase at half its period.
+The block has 36 chains. Chains 0 to 3 are the top's own (671 flops each) and shift on ``scan_clk0``. Chains 4+8j to 11+8j run through chain 0 to 7 of partition j and then the same chain of partition j+4 (1,590 or 1,592 flops), and shift on ``scan_clk`` j. Every scan flop has only an inverting output, so a chain inverts once per flop. Scan data must be applied with ``test_mode`` and ``scan_en`` high, and the chains shift on the rising edge of their clock. The top's description holds 53,572 flops and the partition's 6,361 in 8 chains (796 and 7 of 795).
+
+The chain description (``LEVEL_scan_chains.txt``) is plain text. Lines that begin with ``#`` are comments, the first of which names the script that generated the file and its inputs. Each chain begins with one line
+
+``chain N scan_in PORT scan_out PORT clock PORT length FLOPS inversions COUNT through SEGMENTS``
+
+where ``through`` gives the level's name for a chain of its own, or the partition instances and their chain numbers in shift order (``u_partition1:0,u_partition5:0``). One line per flop follows, in shift order, with its position and its full instance name: position 1 is loaded from ``scan_in`` on the first edge, and the last position drives ``scan_out``. A flop inside a partition carries its instance as a prefix (``u_partition1/u_fifo.gen_entry[0].data_q[14]$_DFF_P_``). ``inversions`` counts the flops. The netlist adds an even number of inverters on some chains, so the polarity at ``scan_out`` follows the flop count (scan shift check, run top-13).
+
+The description fails to generate on a chain whose length disagrees with its flops, a flop in two chains, a gap in the chain numbers, or a port, instance or flop that the final netlist does not hold. ``make handoff-bad`` shows each script failing on a bad input.
+
+Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. The worst of each group in sign-off's shift-mode reports of run top-11 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - paths
+     - hold at FF, ps
+     - setup at SS, ps
+   * - phase 0 to 1
+     - top to partition
+     - +7575.8
+     - +1706.8
+   * - phase 1 to 2
+     - none
+     -
+     -
+   * - phase 2 to 3
+     - none
+     -
+     -
+   * - phase 3 to 0
+     - partition to top
+     - +7874.1
+     - +1370.6
+   * - phase 0 to 3
+     - top to partition
+     - +2511.7
+     - +6669.3
+   * - phase 1 to 0
+     - partition to top
+     - +2671.5
+     - +6628.9
+   * - phase 0 to 2, phase 2 to 0
+     - top to partition, partition to top
+     - +4991.0, +5301.6
+     - +4147.6, +3939.7
+   * - within phase 0
+     - top registers
+     - +5.6
+     - +9026.5
+   * - within phase 0
+     - top to partition, partition to top
+     - +110.6, +52.8
+     - +9006.5, +9319.7
+   * - within phase 0
+     - ports to and from the top's registers
+     - +25.7, +52.8
+     - +4546.6, +4632.1
+   * - within phases 0 to 3
+     - chain joints (partition j to j+4)
+     - +96.7 to +97.7
+     - +9503.9 to +9506.2
+   * - within phases 0 to 3
+     - chain ports to and from the partitions
+     - +66.4 to +930.9
+     - +2820.0 to +4567.9
+
+The partitions of phases 1 to 3 meet each other only through the top on phase 0, so boundaries 1 to 2 and 2 to 3 carry no path. Each group is the worst over the endpoints' worst paths, so a crossing that is not the worst path at its endpoint is not seen. The full table is ``mcx_top_shift_phases.txt``.
 
 Bring-up
 --------
@@ -81,3 +400,21 @@ Bring-up
 #. Write the window base, WINDOW_CFG and GROUP_ENABLE.
 
 BIST leaves the overlay words cleared, so step 3 always follows a run.
+
+Estimates
+---------
+
+The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``, 13 a partition, 104 in all) are abstract views of the kit with a typical timing view only and no layout. Their timing is derated by 10% each way at every corner, in place of 5%, and their power is the requirement's per-instance figure. The following rest on these models and are estimates:
+
+* the timing of every path into or out of a RAM, and with it the Liberty views' arcs through the partitions' queue and overlay RAMs,
+* every power and current figure, and the drop computed from them,
+* the GDS, in which the RAMs are empty cells, so the chip's DRC and LVS must read the real RAMs' layout in their place.
+
+Known limits
+------------
+
+* Setup and hold margins at sign-off are thin: +0.6 ps of setup at SS (into partition 5 at ``eg_ready``) and +0.4 ps of hold at FF (at an AHB input) at the top, and +9.3 ps of hold at FF in the partition (run top-13). Both pass, but the chip's port timing has almost no room beyond the budgets above.
+* 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The router's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01). It costs area and power, not timing.
+* One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
+* Gate-level simulation with read faults in the RAM models was not run outside sign-off's own gate-level run.
+* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. Run top-11 was, and the table is rebuilt only when those reports change.

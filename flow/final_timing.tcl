@@ -1,7 +1,9 @@
 set level $::env(TIMING_LEVEL)
 source flow/$level/settings.tcl
 set corner [string toupper $::env(TIMING_CORNER)]
+set spef_only [expr {[info exists ::env(TIMING_SPEF_ONLY)] && $::env(TIMING_SPEF_ONLY)}]
 set checks {SS setup FF hold}
+if {$spef_only} { dict set checks TT none }
 if {![dict exists $checks $corner]} { error "final timing is read at SS (setup) or FF (hold), not at $corner" }
 set check [dict get $checks $corner]
 set out [expr {[info exists ::env(TIMING_OUT)] ? $::env(TIMING_OUT) : "$build/final_timing"}]
@@ -10,7 +12,8 @@ file mkdir $out
 # LIBRARIES AND LAYOUT
 # The layout is read from its DEF, as sign-off reads it, so that the same extraction and timer give
 # the same figures (the place-and-route tool's own read the spine's long wires some 20 ps faster).
-set_thread_count $threads
+# A session that writes only the parasitics keeps the thread count of its command line.
+if {!$spef_only} { set_thread_count $threads }
 foreach lib $libs($corner) { read_liberty $lib }
 if {[info exists partition_libs($corner)]} { read_liberty $partition_libs($corner) }
 read_lef $tech_lef
@@ -28,6 +31,10 @@ dict for {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] se
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$corner.spef
+if {$spef_only} {
+  puts "parasitics of $corner written to $out/$corner.spef"
+  exit
+}
 
 # CONSTRAINTS
 # Functional mode alone. The port delays count from the mean clock arrival on the extracted wires at
