@@ -140,11 +140,13 @@ top-route: $(TB)/11_detail_route.odb
 top-final: $(TB)/final/$(TOP_TOP).def $(TB)/final/$(TOP_TOP).gds check-top-power-sources
 top-picture: $(TB)/final/$(TOP_TOP).png
 
-# The README's picture is the small copy of the final layout's picture, committed under doc/images.
+# The README's pictures are the small copies of both levels' final layout pictures, committed under
+# doc/images.
 .PHONY: readme-picture
-readme-picture: $(TB)/final/$(TOP_TOP).png
+readme-picture: $(TB)/final/$(TOP_TOP).png $(PB)/final/$(PARTITION_TOP).png
 	mkdir -p doc/images
 	cp $(TB)/final/$(TOP_TOP)_small.png doc/images/$(TOP_TOP).png
+	cp $(PB)/final/$(PARTITION_TOP)_small.png doc/images/$(PARTITION_TOP).png
 top-views: $(TB)/views/$(TOP_TOP).lef $(foreach corner,ss tt ff,$(TB)/views/$(TOP_TOP)_$(corner).lib)
 top: top-final top-views top-picture
 

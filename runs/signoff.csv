@@ -19,6 +19,7 @@ mcx_partition,excepted_endpoints,11810
 mcx_partition,exceptions,11
 mcx_partition,hold_slack_ns,0.009316
 mcx_partition,max_delays_ns,11
+mcx_partition,outline_aspect,2
 mcx_partition,period_ns,1
 mcx_partition,power_mw,33.4681
 mcx_partition,setup_slack_ns,0.020251

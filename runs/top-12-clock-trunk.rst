@@ -77,6 +77,69 @@ What the layouts showed
      - 4.5
      - -14
 
+The tree kept, on run top-11's layout (``make clock-report-top``): the top's registers arrive from
+873 to 968 ps at SS (mean 937) and from 506 to 566 ps at FF (mean 543), and a partition's registers
+352 ps and 189 ps after its pin. The head's ingress inputs have 9.1 ps of setup at SS and 3.1 ps of hold
+at FF, its AHB inputs 11.8 ps and 0.4 ps, and its outputs 132.1 ps and 52.8 ps.
+
+.. list-table:: clk pin arrival at SS / FF, and the worst setup at SS / hold at FF of each port group (ps)
+   :header-rows: 1
+
+   * - partition
+     - clk pin
+     - outer inputs
+     - outer outputs
+     - spine inputs
+     - spine outputs
+   * - 0
+     - 610.5 / 355.4
+     - 8.6 / 6.6
+     - 82.4 / 120.3
+     - 115.1 / 44.3
+     - 35.2 / 111.9
+   * - 1
+     - 603.5 / 347.2
+     - 3.6 / 14.8
+     - 99.2 / 129.1
+     - 192.1 / 75.0
+     - 125.2 / 112.5
+   * - 2
+     - 619.4 / 346.1
+     - 16.2 / 15.9
+     - 100.7 / 128.8
+     - 121.5 / 59.6
+     - 12.7 / 209.4
+   * - 3
+     - 613.7 / 343.1
+     - 10.5 / 19.0
+     - 103.4 / 127.2
+     - 29.3 / 147.7
+     - 9.9 / 246.1
+   * - 4
+     - 612.0 / 356.2
+     - 9.7 / 6.0
+     - 82.7 / 122.3
+     - 116.4 / 43.8
+     - 98.8 / 125.3
+   * - 5
+     - 600.8 / 345.9
+     - 0.6 / 16.3
+     - 99.3 / 129.4
+     - 219.6 / 76.1
+     - 119.2 / 84.6
+   * - 6
+     - 618.4 / 345.6
+     - 15.1 / 16.5
+     - 100.4 / 128.5
+     - 62.1 / 63.4
+     - 15.7 / 198.5
+   * - 7
+     - 613.7 / 343.1
+     - 10.6 / 18.9
+     - 103.6 / 127.8
+     - 29.1 / 147.5
+     - 7.4 / 224.7
+
 No trunk beat the tree builder's tree on the windows that bind. Trial D had the shortest latency,
 but the corners do not track, and trial E tracks but gains too little latency to pay for the
 repairs that the estimates misled. The flow keeps the tree builder's tree (commit c0aa7f5's clock

@@ -5,3 +5,4 @@ foreach master $ram_masters { read_lef $platform/lef/$master.lef }
 read_def $build/final/$top.def
 
 save_image -width 1600 $build/final/$top.png
+save_image -width 800 $build/final/${top}_small.png

@@ -4,9 +4,11 @@ donaghadee-mcx is the multicast write address expansion unit of a 32-port CXL 2.
 
 ![Top-level layout: the head on the west edge, partitions 0 to 3 in the north row and 4 to 7 mirrored in the south row, the spine between them](doc/images/mcx_top.png)
 
+The partition's layout (`doc/images/mcx_partition.png`) has its spine edge at the bottom, the queue RAMs along its outer edge and the overlay RAM in the middle of that row.
+
 ## Targets and results
 
-Figures are from the whole sign-off runs of commit f3ee83e, built by `make` with 8 threads in a cache folder: run partition-09 (`mcx_partition`, built to the same layout since commit 3b0c71b) and run top-11 (`mcx_top`), the shift-mode runs `mcx_partition-shift` and `mcx_top-shift` (each partition counted at its 6.14 mW), and the project's own checks on the same layouts. The last `make signoff` from a clean checkout was run top-06 (commit d9c2215). The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
+Figures are from `make signoff` on a fresh clone of commit b9e48b6 with `build/` empty (run top-13): the whole sign-off runs of `mcx_partition` and `mcx_top`, the shift-mode runs `mcx_partition-shift` and `mcx_top-shift` (each partition counted at its 6.14 mW), and the project's own checks on the same layouts. The flow is deterministic at a fixed thread count, so these layouts equal those of runs partition-09 and top-11 (commit f3ee83e). The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
 
 | target | required | partition | top | source |
 | --- | --- | --- | --- | --- |
@@ -23,27 +25,30 @@ Figures are from the whole sign-off runs of commit f3ee83e, built by `make` with
 | clock slew at TT | at most 60 ps | 26.0 ps | 52.0 ps | sign-off `clocks` |
 | cells, estimated | about 23,000 a partition and 14,000 in the top | 19,222 synthesized, 27,503 placed | 14,418 synthesized, 44,932 placed | sign-off `size` |
 | macros | 104 | 13 a partition | 104 in all | sign-off `macros` |
-| coverage | 90% of lines and branches | 99.4%, 99.3% | 99.7%, 99.4% | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 28 and 18 | 30 and 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 and 20 | 30 and 20 | sign-off `mutants` |
 | scan shift, BIST and TAP on the final netlists | pass | 8 chains shift; BIST and TAP runs pass | 36 chains shift; BIST and TAP runs pass | `make scan-sim-top`, sign-off `gatesim` |
 | power at the workload (RAMs at the requirement's figures) | | func 33.47 mW, shift 6.14 mW | func 276.3 mW, shift 53.0 mW | sign-off `power` |
-| sign-off verdict | SIGNOFF PASS | PASS | PASS (29 checks) | `signoff run` |
+| setup and hold margin at sign-off, every mode and corner | aim of 10 ps (closure milestone) | +20.3 ps, +9.3 ps | +0.6 ps, +0.4 ps | sign-off `slack`, `make clock-report-top` |
+| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (28 checks) | `signoff run`; the lock check, not applicable in a clone away from the locked limits, passes at both levels in the working checkout |
 
 ## Status
 
 Closed:
 
-* RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (11 runs), the reference model and the Murphi models (`make model`, 35 runs, no counterexample). RTL freeze holds since run top-04, with one change since for a timing report: the AHB slave registers address and size as they come and decodes them in the data phase (runs top-06 and top-09), with the same behaviour at its ports.
+* RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (12 runs, read faults in the RAM models among them), the reference model and the Murphi models (`make model`, 35 runs, no counterexample). RTL freeze holds since run top-04, with one change since for a timing report: the AHB slave registers address and size as they come and decodes them in the data phase (runs top-06 and top-09), with the same behaviour at its ports.
 * The partition passes the whole sign-off run at its 54% outline (53.67% measured), both modes timed, with its shift-mode power and drop within the limits.
-* The top passes the whole sign-off run (run top-11, SIGNOFF PASS, 29 checks), with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
+* The top passes the whole sign-off run (SIGNOFF PASS, 28 checks), with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
 * The own checks (scan shift, four-state reset, flat timing, targets) pass on the final layouts, 11 of 11 targets among them, and each fails on its bad case.
-* `make signoff` rebuilds both levels to GDS and runs the sign-off command and the own checks (last run from a clean checkout: run top-06, about 2 hours 20 minutes on 8 cores).
-* GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF and SDC, and the chain descriptions.
+* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command and the own checks, and since commit 8a73b43 the hand-off collection too. Run top-13 ran it on a fresh clone of commit b9e48b6 in 1 hour 58 minutes on 8 cores, and every step passed. CI passed on the same commit from a fresh clone with an empty HOME (8 of 8 steps).
+* The flow's final timing (`make final-timing-partition`, `make final-timing-top`) reads the final layouts as sign-off does, in OpenROAD, and agrees with sign-off's endpoints to 0.0 ps at func SS and FF at both levels. `make clock-report-top` gives the top's clock arrivals and port windows, and `make cell-breakdown` the cells that each level adds after synthesis (run cells-01).
+* `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, and the description of all 36 chains, with a manifest of sizes and sums. The integration notes describe each view and give the clocks, budgets, resets, TAP, supply and limits.
 
 Open:
 
-* The top's margins are a few ps: the partitions' ports and the head's AHB and ingress inputs stand in windows set by the port budgets and 5% OCV on some 0.9 ns of the top's clock tree, with no common path to take back at a port (runs top-09 to top-11). The flow's last trims by flavour close them. The flow's quick extraction reads long spine paths a few ps better than sign-off does.
-* Four mutants of the partition's draw survive, which no port can show: a parity input over RAM bits that are always written 0 outside BIST (19), the queue's empty flag in the one cycle after a write, when the copy's outstanding bit is set either way (22), and two changes to the reporting of a BIST mismatch, which the RAM models never produce (97, 98).
+* Margin. The aim of 10 ps of setup and hold at sign-off is missed at the top (+0.6 ps setup into partition 5, +0.4 ps hold at an AHB input) and at the partition's hold (+9.3 ps). The windows of the partitions' outer inputs and of the head's inputs sum to 12 to 35 ps of setup and hold, set by the port budgets and 5% OCV on some 0.95 ns of unshared clock tree with no common path to take back at a port. A clock trunk of the project's own (five variants), moving 10 ps of the outer inputs' budget to the top, and higher goals for the ECO stage's trims did not widen them (run top-12, with figures). The tree builder's tree and the flow's last trims by flavour stay.
+* Hold padding. 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The flow's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01).
+* One mutant of the partition's draw survives: the queue's empty flag in the one cycle after a write (22), which no port sequence can show, since the BIST engine that reads it needs eight quiet cycles in a row. Mutants 19, 97 and 98 are caught by the read-fault run (`test=faults`).
 
 The sign-off limits give each level a cell ceiling at twice the specification's estimate (46,000 a partition and 28,000 in the top) for the size check. The estimate itself is tracked by the project's own target check: the partition synthesizes at 19,222 cells against about 23,000, and the top at 14,418 against about 14,000. The partition's outline is a goal of the limits too (at most 16,700 um2, width over height 1.98 to 2.02), which its 182.52 x 91.26 um meets.
 
@@ -71,5 +76,7 @@ The project needs the installed synthesis, place-and-route, simulation and equiv
 | --- | --- |
 | `make ci` | the test command: lock, design and testbench checks and mutants at both levels, the partition flow through global placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels, and the floorplan checks |
 | `make partition`, `make top` | each level to GDS and hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off collection |
+| `make handoff` | the hand-off views of both levels, the chain description and a manifest, under `build/handoff/` |
 | `make model` | the Murphi models (outside CI) |
+| `make final-timing-partition`, `make final-timing-top`, `make clock-report-top`, `make cell-breakdown` | the final timing as sign-off reads it and its comparison with sign-off's last run, the top's clock arrivals and port windows, and the added cells by kind |
