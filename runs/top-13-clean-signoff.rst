@@ -27,6 +27,43 @@ run), the port budgets' modes in the partition's configurations and the limits' 
    own checks: SCAN SHIFT PASS: 8 chains; SCAN SHIFT PASS: 36 chains; RESET X CHECK PASS at both
    levels; flat timing func SS setup 14.0 ps, func FF hold 8.3 ps; targets 11 passed, 0 failed
 
+.. list-table:: The closure milestone, before (runs partition-09 and top-11, cache build) and after (this run)
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - verdicts
+     - PASS, PASS (cache build)
+     - PASS, PASS (clean checkout)
+   * - setup at SS, hold at FF, partition
+     - +20.3 ps, +9.3 ps
+     - +20.3 ps, +9.3 ps
+   * - setup at SS, hold at FF, top
+     - +0.6 ps, +0.4 ps
+     - +0.6 ps, +0.4 ps (aim of 10 ps open, run top-12)
+   * - the flow's final timing against sign-off's
+     - a few ps apart on long spine paths
+     - 0.0 ps on the worst 100 endpoints at SS and FF, both levels
+   * - top's clock tree
+     - tree builder's
+     - tree builder's, five trunks measured and not kept (run top-12)
+   * - partition mutants caught (all, control)
+     - 28 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+   * - partition coverage (lines, branches)
+     - 99.4%, 99.3%
+     - 100%, 100%
+   * - pending rows
+     - 2 (planned size)
+     - none
+   * - added cells by kind
+     - not counted
+     - run cells-01
+   * - hand-off set and manifest
+     - views in the build folders
+     - make handoff, 25 files with sizes and sums
+
 The lock check is not applicable in a clone that stands away from the project's locked limits. Run
 in the working checkout beside them, ``signoff run --only lock`` passed for both levels (2 of 2 items
 each). CI passed on the same commit from a fresh clone with an empty HOME (8 of 8 steps).
