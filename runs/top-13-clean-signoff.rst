@@ -62,7 +62,7 @@ run), the port budgets' modes in the partition's configurations and the limits' 
      - run cells-01
    * - hand-off set and manifest
      - views in the build folders
-     - make handoff, 25 files with sizes and sums
+     - make handoff on the same layouts (commit 8a73b43, outside this run), 25 files with sizes and sums
 
 The lock check is not applicable in a clone that stands away from the project's locked limits. Run
 in the working checkout beside them, ``signoff run --only lock`` passed for both levels (2 of 2 items
