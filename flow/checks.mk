@@ -102,6 +102,67 @@ xcheck-bad: $(CELL_MODELS)
 	grep -q 'irq is x' $(XCHECK)/bad/simulation.log
 	@echo "the un-reset interrupt fails as it should"
 
+# GATE-LEVEL BENCH
+# Every run of the testbench that the top's design description lists, the runs of sign-off's bench
+# check on the RTL, here on final netlists with the kit's cell models and no delays. gate-bench-top
+# runs the top's final netlist with the partition's for all eight instances; gate-bench-partition
+# runs the top's RTL with the partition's final netlist. The TAP and BIST run is test=bist: IDCODE,
+# BYPASS, instruction capture and BIST_START through the TAP, BIST of every partition requested by
+# the TAP, and BIST_STATUS read back through it; test=faults has BIST fail on faulty RAM instances,
+# found by their names in the netlist. The bench ends with $finish on a failure too, so the verdict
+# reads each run's log.
+GATE := $(CHECKS)/gate_bench
+GATE_BENCH := python3 scripts/gate_bench.py
+GATE_TOP_FILES := $(CELL_MODELS) $(RAM_MODELS) $(TOP_FINAL).v $(PARTITION_FINAL).v rtl/mcx_pkg.sv
+GATE_PARTITION_FILES := $(CELL_MODELS) $(RAM_MODELS) $(PARTITION_FINAL).v \
+  $(filter-out rtl/partition/% rtl/$(PARTITION_TOP).sv,$(TOP_DESIGN_FILES))
+
+# $(call gate_bench,FOLDER,FILES,LABEL): every run in FOLDER, then the verdict on all of them.
+define gate_bench
+rm -rf $(1)
+$(GATE_BENCH) prepare --design designs/$(TOP_TOP).json --out $(1) $(2)
+for run in $(1)/run*; do \
+  ( $(call simulate_netlist,$$run/files.f,mcx_tb,$$run/simulation.log) ) > /dev/null || true; \
+done
+$(GATE_BENCH) verdict --out $(1) --label "$(3)"
+endef
+
+.PHONY: gate-bench gate-bench-top gate-bench-partition gate-bench-bad
+gate-bench: gate-bench-top gate-bench-partition
+
+gate-bench-top: $(CELL_MODELS)
+	$(call gate_bench,$(GATE)/top,$(GATE_TOP_FILES),final netlists of the top and the partition)
+
+gate-bench-partition: $(CELL_MODELS)
+	$(call gate_bench,$(GATE)/partition,$(GATE_PARTITION_FILES),the top's RTL over the partition's final netlist)
+
+# Two copies of the top's final netlist: one with the output buffer of eg_data[5] turned into an
+# inverter, which the workload run must fail on, and one with tdo's last buffer turned into an
+# inverter, which the TAP and BIST run must fail on at IDCODE.
+GATE_BAD := $(GATE)/bad
+GATE_SWAP = perl -0pe 's/\bBUF(x\d+)_ASAP7_75t_(\w+)(\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\($(1)\)\))/INV$$1_ASAP7_75t_$$2$$3/'
+
+gate-bench-bad: $(CELL_MODELS)
+	rm -rf $(GATE_BAD)
+	mkdir -p $(GATE_BAD)
+	$(call GATE_SWAP,eg_data\[5\]) $(TOP_FINAL).v > $(GATE_BAD)/egress.v
+	$(call GATE_SWAP,tdo) $(TOP_FINAL).v > $(GATE_BAD)/tdo.v
+	test "$$(diff $(TOP_FINAL).v $(GATE_BAD)/egress.v | grep -c '^>')" = 1
+	test "$$(diff $(TOP_FINAL).v $(GATE_BAD)/tdo.v | grep -c '^>')" = 1
+	for case in egress:workload tdo:bist; do \
+	  name=$${case%:*}; test=$${case#*:}; \
+	  $(GATE_BENCH) prepare --design designs/$(TOP_TOP).json --out $(GATE_BAD)/$$name \
+	    $(patsubst $(TOP_FINAL).v,$(GATE_BAD)/$$name.v,$(GATE_TOP_FILES)) > /dev/null; \
+	  for run in $(GATE_BAD)/$$name/run*; do grep -qx "+test=$$test" $$run/plusargs.txt || rm -r $$run; done; \
+	  for run in $(GATE_BAD)/$$name/run*; do \
+	    ( $(call simulate_netlist,$$run/files.f,mcx_tb,$$run/simulation.log) ) > /dev/null || true; \
+	  done; \
+	  ! $(GATE_BENCH) verdict --out $(GATE_BAD)/$$name --label "$$name case" > $(GATE_BAD)/$$name.txt; \
+	done
+	grep -q '^FAIL  run01 workload: BENCH FAIL.*first: MISMATCH edge [0-9]* port 0:' $(GATE_BAD)/egress.txt
+	grep -q '^FAIL  run07 bist: BENCH FAIL.*first: MISMATCH TAP: IDCODE' $(GATE_BAD)/tdo.txt
+	@echo "the inverted egress bit and the inverted tdo fail as they should"
+
 # FLAT TIMING
 # Both levels' final netlists, the top linked over the partition's, with the top's parasitics and the
 # partition's for each instance. Each mode and corner is a session of its own.
@@ -204,8 +265,8 @@ cell-breakdown:
 
 # ALL
 # Every check runs even where one before it fails, and the bad cases follow.
-OWN_CHECKS := scan-sim-partition scan-sim-top xcheck flat-timing check-targets
-OWN_CHECKS_BAD := scan-sim-bad xcheck-bad flat-timing-bad check-targets-bad
+OWN_CHECKS := scan-sim-partition scan-sim-top xcheck gate-bench flat-timing check-targets
+OWN_CHECKS_BAD := scan-sim-bad xcheck-bad gate-bench-bad flat-timing-bad check-targets-bad
 
 .PHONY: own-checks own-checks-bad
 own-checks:
