@@ -389,7 +389,7 @@ Within a phase, hold in shift mode rests on the paths' own delays. Across phases
      - +66.4 to +930.9
      - +2820.0 to +4567.9
 
-The partitions of phases 1 to 3 meet each other only through the top on phase 0, so boundaries 1 to 2 and 2 to 3 carry no path. Each group is the worst over the endpoints' worst paths, so a crossing that is not the worst path at its endpoint is not seen. The full table is ``mcx_top_shift_phases.txt``.
+The partitions of phases 1 to 3 meet each other only through the top on phase 0, so boundaries 1 to 2 and 2 to 3 carry no path. Each group is the worst over the endpoints' worst paths, so a crossing that is not the worst path at its endpoint is not seen there. Flat timing (``make flat-timing``, shift mode at FF) reads every pair of phases with no such limit, through both levels' netlists, and finds no path from phase 1 to 2 or from 2 to 3 either. The full table is ``mcx_top_shift_phases.txt``.
 
 Bring-up
 --------
@@ -416,5 +416,5 @@ Known limits
 * Setup and hold margins at sign-off are thin: +0.6 ps of setup at SS (into partition 5 at ``eg_ready``) and +0.4 ps of hold at FF (at an AHB input) at the top, and +9.3 ps of hold at FF in the partition (run top-13). Both pass, but the chip's port timing has almost no room beyond the budgets above.
 * 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The router's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01). It costs area and power, not timing.
 * One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
-* Gate-level simulation with read faults in the RAM models was not run outside sign-off's own gate-level run.
+* The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
 * The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. Run top-11 was, and the table is rebuilt only when those reports change.

@@ -20,7 +20,8 @@ endef
 
 # $(call handoff_level,LEVEL,BUILD,TOP,MORE): copies of LEVEL's views and its parasitics at each
 # corner, extracted from the final DEF as sign-off extracts them. MORE are the views that the
-# extraction session reads besides the level's own scripts.
+# extraction session reads besides the level's own scripts. The extraction follows a stamp of its
+# inputs' content, as the stages do; the copies follow the files that their own rules rebuild.
 define handoff_level
 $(HANDOFF)/$(1)/%.gds: $(2)/final/%.gds
 	$$(handoff_copy)
@@ -37,7 +38,11 @@ $(HANDOFF)/$(1)/%.lef: $(2)/views/%.lef
 $(HANDOFF)/$(1)/%.lib: $(2)/views/%.lib
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(3)_%.spef: $(2)/final/$(3).def flow/final_timing.tcl flow/$(1)/settings.tcl $(4)
+.PRECIOUS: $(HANDOFF_WORK)/$(1)/%.spef.md5
+$(HANDOFF_WORK)/$(1)/%.spef.md5: $(2)/final/$(3).def FORCE
+	$$(call stamp,$(2)/final/$(3).def flow/final_timing.tcl flow/$(1)/settings.tcl $(4),$(PICTURE_VERSION))
+
+$(HANDOFF)/$(1)/$(3)_%.spef: $(HANDOFF_WORK)/$(1)/%.spef.md5
 	rm -rf $(HANDOFF_WORK)/$(1)/$$*
 	mkdir -p $(HANDOFF_WORK)/$(1) $$(@D)
 	TIMING_LEVEL=$(1) TIMING_CORNER=$$* TIMING_OUT=$(HANDOFF_WORK)/$(1)/$$* TIMING_SPEF_ONLY=1 \

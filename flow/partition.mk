@@ -194,15 +194,19 @@ ci-partition: place check-partition check-floorplan check-floorplan-bad $(PARTIT
 # The whole run judges the functional workload. The shift-mode run adds power and drop while every
 # chain shifts, in a folder of its own.
 SIGNOFF_CORES ?= 8
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs. The shift-mode runs read power
+# and drop alone, unless SIGNOFF_FLAGS holds --release: the release bars run every check, so the
+# shift-mode runs are then whole runs too.
 SIGNOFF_FLAGS ?=
+SIGNOFF_POWER_ONLY := --only power,ir
+SIGNOFF_SHIFT_FLAGS = $(if $(filter --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS),$(SIGNOFF_POWER_ONLY))
 
 .PHONY: signoff-partition signoff-partition-shift
 signoff-partition: partition
 	signoff run signoff/mcx_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-partition-shift: partition
-	signoff run signoff/mcx_partition_shift.toml --only power,ir -j $(SIGNOFF_CORES) \
+	signoff run signoff/mcx_partition_shift.toml $(SIGNOFF_SHIFT_FLAGS) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mcx_partition-shift
 
 # EQUIVALENCE

@@ -156,7 +156,7 @@ signoff-top: top
 	signoff run signoff/mcx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-shift: top
-	signoff run signoff/mcx_top_shift.toml --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift
+	signoff run signoff/mcx_top_shift.toml $(SIGNOFF_SHIFT_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift
 
 # CHECKS
 # The floorplan check runs on the placed DEF and on a bad case, which must fail on each rule.

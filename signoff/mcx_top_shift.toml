@@ -45,10 +45,17 @@ reason = "the top's four chains are stitched by location after the first placeme
 # UNREAD AHB-LITE INPUTS
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
-reason = "the slave takes every transfer as a single one and gives no protection control, so burst type and protection are ignored as the interface specification states"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the slave takes every transfer as a single one and gives no protection control, so burst type and protection are ignored as the interface specification states; a transfer starts when htrans[1] is high, and htrans[0], which tells a sequential transfer from a non-sequential one, makes no difference to single transfers"
 
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_partition*.rst_n"]
+modes = ["func"]
+reason = "each partition takes rst_n at its pin and releases it through its own two-flop reset synchronizer, which its view hides; the partition's own sign-off checks that crossing"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
