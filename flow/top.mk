@@ -151,12 +151,17 @@ top-views: $(TB)/views/$(TOP_TOP).lef $(foreach corner,ss tt ff,$(TB)/views/$(TO
 top: top-final top-views top-picture
 
 # SIGN-OFF
+# The top's shift-mode run takes SIGNOFF_SHIFT_FLAGS unless SIGNOFF_TOP_SHIFT_FLAGS is given: a release
+# run, which compares every figure with runs/signoff.csv, needs a record of that configuration first,
+# and --record writes one in a whole run of its own.
+SIGNOFF_TOP_SHIFT_FLAGS ?= $(SIGNOFF_SHIFT_FLAGS)
+
 .PHONY: signoff-top signoff-top-shift
 signoff-top: top
 	signoff run signoff/mcx_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top-shift: top
-	signoff run signoff/mcx_top_shift.toml $(SIGNOFF_SHIFT_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift
+	signoff run signoff/mcx_top_shift.toml $(SIGNOFF_TOP_SHIFT_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/mcx_top-shift
 
 # CHECKS
 # The floorplan check runs on the placed DEF and on a bad case, which must fail on each rule.

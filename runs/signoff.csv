@@ -26,6 +26,33 @@ mcx_partition,setup_slack_ns,0.020251
 mcx_partition,synth_cells,19222
 mcx_partition,timed_endpoints,29505
 mcx_partition,wire_length_um,198089
+mcx_partition-shift,bench_collisions,321
+mcx_partition-shift,bench_copy_rate,32
+mcx_partition-shift,bench_crossing_aborted,6
+mcx_partition-shift,bench_crossing_stopped,1
+mcx_partition-shift,bench_crossing_trst_runs,1
+mcx_partition-shift,bench_cycles,600
+mcx_partition-shift,bench_header_rate,1
+mcx_partition-shift,bench_latency_edges,11
+mcx_partition-shift,bench_optional_headers,156
+mcx_partition-shift,bench_reissued,32
+mcx_partition-shift,bench_shift_end_ns,3066
+mcx_partition-shift,bench_shift_start_ns,66
+mcx_partition-shift,bench_strays,1393
+mcx_partition-shift,cell_area_um2,4315.61
+mcx_partition-shift,core_area_um2,16362.3
+mcx_partition-shift,die_area_um2,16656.8
+mcx_partition-shift,excepted_endpoints,11810
+mcx_partition-shift,exceptions,11
+mcx_partition-shift,hold_slack_ns,0.009316
+mcx_partition-shift,max_delays_ns,11
+mcx_partition-shift,outline_aspect,2
+mcx_partition-shift,period_ns,1
+mcx_partition-shift,power_mw,6.13916
+mcx_partition-shift,setup_slack_ns,0.020251
+mcx_partition-shift,synth_cells,19222
+mcx_partition-shift,timed_endpoints,29505
+mcx_partition-shift,wire_length_um,198089
 mcx_top,bench_collisions,321
 mcx_top,bench_copy_rate,32
 mcx_top,bench_crossing_aborted,6
