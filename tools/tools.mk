@@ -106,5 +106,11 @@ simulate = poppy sim --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_TH
 simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) > $(3) 2>&1 \
   && tail -1 $(3) || { tail -20 $(3); false; }
 
+# $(call simulate_activity,FILES,TOP,LOG,SAIF,SCOPE,FROM_PS): simulate_netlist that also writes the
+# switching activity of the instance SCOPE (a dotted path) from FROM_PS on, as SAIF.
+simulate_activity = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) \
+  --activity $(4) --activity-scope $(5) --activity-from $(6) > $(3) 2>&1 \
+  && tail -1 $(3) || { tail -20 $(3); false; }
+
 # $(call time_layout,SCRIPT,LOG): a timing session of place and route on a script of the project.
 time_layout = laypnr -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
