@@ -107,8 +107,10 @@ simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) -
   && tail -1 $(3) || { tail -20 $(3); false; }
 
 # $(call simulate_activity,FILES,TOP,LOG,SAIF,SCOPE,FROM_PS): simulate_netlist that also writes the
-# switching activity of the instance SCOPE (a dotted path) from FROM_PS on, as SAIF.
-simulate_activity = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) \
+# switching activity of the instance SCOPE (a dotted path) from FROM_PS on, as SAIF. The cells'
+# registers start at random values (seed 1), since a shift window that opens before every chain is
+# filled would otherwise count X for toggles on most nets.
+simulate_activity = poppy sim -nospecify --timescale 1ns/1ps -f $(1) --top $(2) --threads $(CHECK_THREADS) -initreg random:1 \
   --activity $(4) --activity-scope $(5) --activity-from $(6) > $(3) 2>&1 \
   && tail -1 $(3) || { tail -20 $(3); false; }
 
