@@ -6,8 +6,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/partition.mk
 include flow/top.mk
-include flow/checks.mk
 include flow/handoff.mk
+include flow/checks.mk
 
 .PHONY: all
 all: partition

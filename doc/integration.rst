@@ -103,7 +103,7 @@ The feed points that sign-off uses are written from the grid stage's bump list i
 Power and current
 -----------------
 
-Power is sign-off's, on a simulated workload over the final netlist with its extracted parasitics, at the kit's typical corner (TT, 0.7 V, 25 C), which is sign-off's default. It was not computed at SS or FF. The functional workload is back-to-back writes to a group with all 32 members. The shift workload shifts random data through every chain at 100 MHz with the RAMs idle. Current is the power divided by 0.7 V.
+Power of record is sign-off's, on a simulated workload over the final netlist with its extracted parasitics, at the kit's typical corner (TT, 0.7 V, 25 C), which is sign-off's default. The project's own estimate at SS and FF follows the table below. The functional workload is back-to-back writes to a group with all 32 members. The shift workload shifts random data through every chain at 100 MHz with the RAMs idle. Current is the power divided by 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,37 @@ Power is sign-off's, on a simulated workload over the final netlist with its ext
      - 53.0 mW (49.1 mW of it the 8 partitions)
      - 75.8 mA
      - top-13
+
+At each corner
+~~~~~~~~~~~~~~
+
+``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. Run power-01, on the layouts of release 1.0:
+
+.. list-table:: Estimated power and current (cells, RAMs at the requirement's figures, total)
+   :header-rows: 1
+
+   * - level, mode
+     - SS
+     - TT
+     - FF
+   * - ``mcx_partition`` func
+     - 32.18 mW, 51.1 mA
+     - 33.27 mW, 47.5 mA
+     - 34.92 mW, 45.3 mA
+   * - ``mcx_partition`` shift
+     - 4.98 mW, 7.9 mA
+     - 5.48 mW, 7.8 mA
+     - 6.30 mW, 8.2 mA
+   * - ``mcx_top`` func
+     - 263.7 mW, 418.6 mA
+     - 273.0 mW, 390.0 mA
+     - 288.1 mW, 374.1 mA
+   * - ``mcx_top`` shift
+     - 43.6 mW, 69.2 mA
+     - 47.7 mW, 68.1 mA
+     - 55.2 mW, 71.7 mA
+
+At TT the estimate reads the functional power within 1.2% of sign-off's at both levels, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.125 mW a partition and 0.90 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.05 times in functional mode, 1.15 times in shift mode), and current is highest at SS in functional mode (1.08 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
 
 The RAMs are counted at the requirement's figures per instance (64x256 at 3.5 mW and 64x64 at 2.0 mW at full rate, 0.2 mW idle), since sign-off reads copies of their kit views without power groups. Every power, current and drop figure is therefore an estimate.
 

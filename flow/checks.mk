@@ -163,6 +163,73 @@ gate-bench-bad: $(CELL_MODELS)
 	grep -q '^FAIL  run07 bist: BENCH FAIL.*first: MISMATCH TAP: IDCODE' $(GATE_BAD)/tdo.txt
 	@echo "the inverted egress bit and the inverted tdo fail as they should"
 
+# POWER AT EACH CORNER
+# Sign-off judges power at TT. This estimate gives every corner and mode: a gate-level run of the
+# bench writes the switching activity of one partition (the workload's partition 0, as the top's RTL
+# runs over the partition's netlist) and of the top's own cells, and an OpenROAD session a corner
+# reads each level's final DEF with its parasitics at that corner (the hand-off's), the mode's
+# constraints and that activity. The functional workload is test=workload over its whole run; shift
+# is test=shift from the bench's shift start on. The RAMs are the requirement's figures per instance,
+# the same at every corner (specification, Power and IR drop).
+POWER := $(CHECKS)/power
+POWER_SHIFT_FROM_NS := 66
+POWER_RAM_MW := func:fakeram7_64x256:3.5 func:fakeregfile_64x64:2.0 shift:fakeram7_64x256:0.2 shift:fakeregfile_64x64:0.2
+POWER_CORNERS := SS TT FF
+POWER_PARTITIONS := 8
+POWER_SPEF := $(foreach corner,ss tt ff,$(HANDOFF)/partition/$(PARTITION_TOP)_$(corner).spef \
+  $(HANDOFF)/top/$(TOP_TOP)_$(corner).spef)
+
+# $(call power_session,LEVEL,MODE,CORNER,NETS,OUT)
+define power_session
+POWER_LEVEL=$(1) POWER_MODE=$(2) POWER_CORNER=$(3) POWER_NETS=$(4) POWER_OUT=$(5) \
+  POWER_SPEF=$(HANDOFF)/$(1)/$$(test $(1) = partition && echo $(PARTITION_TOP) || echo $(TOP_TOP))_$$(echo $(3) | tr A-Z a-z).spef \
+  $(call open_timing,flow/power_corners.tcl,$(5)/$(1)_$(2)_$(3).log)
+endef
+
+.PHONY: power-corners power-corners-bad
+power-corners: $(CELL_MODELS) $(POWER_SPEF)
+	rm -rf $(POWER)
+	$(GATE_BENCH) prepare --design designs/$(TOP_TOP).json --out $(POWER)/partition $(GATE_PARTITION_FILES) > /dev/null
+	$(GATE_BENCH) prepare --design designs/$(TOP_TOP).json --out $(POWER)/top $(GATE_TOP_FILES) > /dev/null
+	for level in partition top; do \
+	  if [ $$level = partition ]; then scope=mcx_tb.dut.u_partition0; else scope=mcx_tb.dut; fi; \
+	  for entry in func:workload:0 shift:shift:$$(( $(POWER_SHIFT_FROM_NS) * 1000 )); do \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; from=$${rest#*:}; \
+	    run=$$(dirname $$(grep -lx "+test=$$test" $(POWER)/$$level/run*/plusargs.txt | head -1)); \
+	    $(call simulate_activity,$$run/files.f,mcx_tb,$$run/simulation.log,$(POWER)/$$level/$$mode.saif,$$scope,$$from); \
+	    tail -1 $$run/simulation.log | grep -qx 'BENCH PASS'; \
+	    python3 scripts/saif_nets.py $(POWER)/$$level/$$mode.saif --scope $$(echo $$scope | tr . /) \
+	      --out $(POWER)/$$level/$$mode.nets; \
+	  done; \
+	  grep -qx 'FIGURE shift_start_ns $(POWER_SHIFT_FROM_NS)' \
+	    $$(dirname $$(grep -lx "+test=shift" $(POWER)/$$level/run*/plusargs.txt | head -1))/simulation.log; \
+	done
+	for corner in $(POWER_CORNERS); do \
+	  for level in partition top; do for mode in func shift; do \
+	    $(call power_session,$$level,$$mode,$$corner,$(POWER)/$$level/$$mode.nets,$(POWER)); \
+	  done; done; \
+	done
+	python3 scripts/power_corners.py --partitions $(POWER_PARTITIONS) \
+	  $(foreach level,partition top,$(foreach mode,func shift,$(foreach corner,$(POWER_CORNERS), \
+	    --report $(level) $(mode) $(corner) $(POWER)/$(level)_$(mode)_$(corner).power.rpt))) \
+	  $(foreach entry,$(POWER_RAM_MW),--ram $(word 1,$(subst :, ,$(entry))) \
+	    $$(grep -c '^ *$(word 2,$(subst :, ,$(entry))) ' $(PARTITION_FINAL).v) $(word 3,$(subst :, ,$(entry)))) \
+	  --out $(POWER)/power_corners.txt
+
+# The partition's functional activity less its first net must stop the session, and a report
+# without its Macro line must stop the summary.
+power-corners-bad:
+	ls $(POWER)/partition/func.nets $(POWER)/partition_func_TT.power.rpt > /dev/null
+	rm -rf $(POWER)/bad && mkdir -p $(POWER)/bad
+	sed 2d $(POWER)/partition/func.nets > $(POWER)/bad/func.nets
+	! ( $(call power_session,partition,func,TT,$(POWER)/bad/func.nets,$(POWER)/bad) ) > /dev/null
+	grep -q 'nets of the layout have no activity' $(POWER)/bad/partition_func_TT.log
+	grep -v '^Macro' $(POWER)/partition_func_TT.power.rpt > $(POWER)/bad/report.rpt
+	! python3 scripts/power_corners.py --partitions 8 --report partition func TT $(POWER)/bad/report.rpt \
+	  --out $(POWER)/bad/power.txt 2> $(POWER)/bad/summary.log
+	grep -q 'no Macro line' $(POWER)/bad/summary.log
+	@echo "the missing net activity and the report without its Macro line fail as they should"
+
 # FLAT TIMING
 # Both levels' final netlists, the top linked over the partition's, with the top's parasitics and the
 # partition's for each instance. Each mode and corner is a session of its own.
