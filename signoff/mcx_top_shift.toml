@@ -34,6 +34,9 @@ name = "mcx_partition"
 lef = "build/partition/views/mcx_partition.lef"
 gds = "build/partition/final/mcx_partition.gds"
 lib = { slow = "build/partition/views/mcx_partition_ss.lib", typical = "build/partition/views/mcx_partition_tt.lib", fast = "build/partition/views/mcx_partition_ff.lib" }
+# The partition's shift-mode run, named so that its power and verdict are read from it and not from
+# whichever of the partition's runs stands under build/signoff.
+report = "build/signoff/mcx_partition-shift/report.json"
 
 # SCAN
 [[inserted]]
