@@ -3,7 +3,7 @@ Integration notes
 
 donaghadee-mcx is delivered as one hard block, ``mcx_top``, with its eight partitions (``mcx_partition``, instances ``u_partition0`` to ``u_partition7``) already placed inside it. The die is 769.122 x 200.61 um and a partition 182.52 x 91.26 um. These notes give what the chip needs to place the block, connect it, feed it and bring it up. Ports and registers are in the interface document.
 
-The hand-off set was collected from the layouts of runs partition-09 and top-11, which run top-13 rebuilt unchanged from a clean checkout of commit b9e48b6. The partition's GDS, LEF and Liberty files and the top's GDS carry the same SHA-256 sums as the inputs that the top's whole sign-off run recorded (run top-11). Sign-off figures below are those of run top-13, which equal those of runs partition-09 and top-11.
+The hand-off set of release 1.0 was collected by its clean run (run release-1.0, commit 70f2124), on the layouts of runs partition-09 and top-11, which that run rebuilt unchanged from an empty build folder. Sign-off figures below are those of run top-13, which equal those of the release run and of runs partition-09 and top-11.
 
 Views
 -----
@@ -448,4 +448,6 @@ Known limits
 * 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The router's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01). It costs area and power, not timing.
 * One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
-* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. Run top-11 was, and the table is rebuilt only when those reports change.
+* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 in release 1.0. The partition passed on four further draws; the top on the release draw alone. The chip's own DRC must read the whole layout, with the real RAMs in place.
+* The top's shift-mode configuration ran power and drop only in release 1.0; its other checks are those of the main configuration, which passed with the release bars on the same layout.
+* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.0 they were (run release-1.0), and the table is rebuilt only when those reports change.

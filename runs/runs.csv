@@ -20,3 +20,4 @@ top-11-signoff-pass,top,signoff,0.0006,0,0.0004,0,0,4845,PASS: 29 checks; flavou
 top-12-clock-trunk,top,route,,,,,,,"trials, no sign-off run: five clock trunks measured routed before the ECO stages (worst outer-input window 4.5 ps against 21.5 ps for the tree builder's tree), kept the tree builder's tree; outer inputs at 490 ps in the partition (top -33.1 ps) taken back; ECO goals 14 and 16 ps gave +4.3 and +0.9 ps, not taken"
 top-13-clean-signoff,top,signoff,0.0006,0,0.0004,0,0,4845,"PASS at both levels from a fresh clone of commit b9e48b6 with make signoff (1 h 58 min, 8 cores); layouts identical to runs partition-09 and top-11; own checks pass; partition mutants 29 of 30 and 20 of 20"
 power-01-corners,both,power,,,,,,,"power at SS, TT and FF in both modes on the release 1.0 layouts (make power-corners): top func 263.7/273.0/288.1 mW, shift 43.6/47.7/55.2 mW; TT within 1.2% of sign-off in func, 10-11% below in shift"
+release-1.0,both,signoff,0.0006,0,0.0004,0,0,4845,"release 1.0 (commit 70f2124): fresh clone of 50af758 with build/ empty; SIGNOFF PASS with --release for mcx_partition (29), mcx_partition-shift (29) and mcx_top (30, second run at 70f2124 after the first read the partitions power from the shift-mode run); mcx_top-shift power and drop only; own checks pass; hand-off 25 files"

@@ -8,7 +8,7 @@ The partition's layout (`doc/images/mcx_partition.png`) has its spine edge at th
 
 ## Targets and results
 
-Figures are from `make signoff` on a fresh clone of commit b9e48b6 with `build/` empty (run top-13): the whole sign-off runs of `mcx_partition` and `mcx_top`, the shift-mode runs `mcx_partition-shift` and `mcx_top-shift` (each partition counted at its 6.14 mW), and the project's own checks on the same layouts. The flow is deterministic at a fixed thread count, so these layouts equal those of runs partition-09 and top-11 (commit f3ee83e). The run records are in `runs/`, and `runs/signoff.csv` holds the figures of both whole runs.
+Figures are from release 1.0 (run release-1.0): `make signoff` with sign-off's release bars on a fresh clone of commit 50af758 with `build/` empty, whose top-level runs were made again at commit 70f2124 on the same build after the first top run had read each partition's power from the wrong run (see Release 1.0). It gives the whole sign-off runs of `mcx_partition`, `mcx_partition-shift` and `mcx_top` with the release bars, the shift-mode power and drop of `mcx_top-shift`, and the project's own checks on the same layouts. The flow is deterministic at a fixed thread count, so these layouts equal those of runs partition-09, top-11 and top-13, and every figure below equals run top-13's. The run records are in `runs/`, and `runs/signoff.csv` holds the figures that a release run compares with.
 
 | target | required | partition | top | source |
 | --- | --- | --- | --- | --- |
@@ -27,10 +27,10 @@ Figures are from `make signoff` on a fresh clone of commit b9e48b6 with `build/`
 | macros | 104 | 13 a partition | 104 in all | sign-off `macros` |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 and 20 | 30 and 20 | sign-off `mutants` |
-| scan shift, BIST and TAP on the final netlists | pass | 8 chains shift; BIST and TAP runs pass | 36 chains shift; BIST and TAP runs pass | `make scan-sim-top`, sign-off `gatesim` |
-| power at the workload (RAMs at the requirement's figures) | | func 33.47 mW, shift 6.14 mW | func 276.3 mW, shift 53.0 mW | sign-off `power` |
+| scan shift, BIST and TAP on the final netlists | pass | 8 chains shift; 12 of 12 bench runs pass, BIST and TAP among them | 36 chains shift; 12 of 12 bench runs pass on both levels' netlists | `make scan-sim-top`, `make gate-bench`, sign-off `gatesim` |
+| power at the workload (RAMs at the requirement's figures) | | func 33.47 mW, shift 6.14 mW at TT | func 276.3 mW, shift 53.0 mW at TT; estimate 263.7 and 288.1 mW func, 43.6 and 55.2 mW shift at SS and FF | sign-off `power`; `make power-corners` (run power-01) |
 | setup and hold margin at sign-off, every mode and corner | aim of 10 ps (closure milestone) | +20.3 ps, +9.3 ps | +0.6 ps, +0.4 ps | sign-off `slack`, `make clock-report-top` |
-| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (28 checks) | `signoff run`; the lock check, not applicable in a clone away from the locked limits, passes at both levels in the working checkout |
+| sign-off verdict with the release bars | SIGNOFF PASS | PASS (29 checks), shift-mode configuration PASS (29 checks) | PASS (30 checks); shift-mode configuration: power and drop only | `signoff run --release` (run release-1.0) |
 
 ## Status
 
@@ -38,19 +38,30 @@ Closed:
 
 * RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4), with its testbench (12 runs, read faults in the RAM models among them), the reference model and the Murphi models (`make model`, 35 runs, no counterexample). RTL freeze holds since run top-04, with one change since for a timing report: the AHB slave registers address and size as they come and decodes them in the data phase (runs top-06 and top-09), with the same behaviour at its ports.
 * The partition passes the whole sign-off run at its 54% outline (53.67% measured), both modes timed, with its shift-mode power and drop within the limits.
-* The top passes the whole sign-off run (SIGNOFF PASS, 28 checks), with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
-* The own checks (scan shift, four-state reset, flat timing, targets) pass on the final layouts, 11 of 11 targets among them, and each fails on its bad case.
-* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command and the own checks, and since commit 8a73b43 the hand-off collection too. Run top-13 ran it on a fresh clone of commit b9e48b6 in 1 hour 58 minutes on 8 cores, and every step passed. CI passed on the same commit from a fresh clone with an empty HOME (8 of 8 steps).
+* Release 1.0: both levels pass their whole sign-off runs with the release bars, and the partition's shift-mode configuration too (run release-1.0). The top passes with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
+* The own checks pass on the release layouts, and each fails on its bad case: scan shift through 8 and 36 chains, the four-state reset at both levels, all 12 bench runs on the final netlists of both levels (`make gate-bench`, the BIST and TAP run and the read-fault run among them), flat timing (+14.0 ps setup at SS, +8.3 ps hold at FF, every shift-phase pair read), and 11 of 11 targets.
+* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars, the top's shift-mode one only once its first record is committed (see Open). CI passed on commit 50af758 from a fresh clone with an empty HOME (8 of 8 steps).
 * The flow's final timing (`make final-timing-partition`, `make final-timing-top`) reads the final layouts as sign-off does, in OpenROAD, and agrees with sign-off's endpoints to 0.0 ps at func SS and FF at both levels. `make clock-report-top` gives the top's clock arrivals and port windows, and `make cell-breakdown` the cells that each level adds after synthesis (run cells-01).
-* `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, and the description of all 36 chains, with a manifest of sizes and sums. The integration notes describe each view and give the clocks, budgets, resets, TAP, supply and limits.
+* `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, the description of all 36 chains and the shift-phase table, with a manifest of sizes and sums (25 files in release 1.0). The integration notes describe each view and give the clocks, budgets, resets, TAP, supply, power at each corner (`make power-corners`, run power-01) and limits.
 
 Open:
 
 * Margin. The aim of 10 ps of setup and hold at sign-off is missed at the top (+0.6 ps setup into partition 5, +0.4 ps hold at an AHB input) and at the partition's hold (+9.3 ps). The windows of the partitions' outer inputs and of the head's inputs sum to 12 to 35 ps of setup and hold, set by the port budgets and 5% OCV on some 0.95 ns of unshared clock tree with no common path to take back at a port. A clock trunk of the project's own (five variants), moving 10 ps of the outer inputs' budget to the top, and higher goals for the ECO stage's trims did not widen them (run top-12, with figures). The tree builder's tree and the flow's last trims by flavour stay.
 * Hold padding. 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The flow's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01).
+* The top's shift-mode configuration has not run whole with the release bars. A release run compares every figure with `runs/signoff.csv`, which holds none for that configuration yet, and the one whole run that would write them was stopped when the top's main run had to be made again (run release-1.0). Its power and drop ran as before (`--only power,ir`); its other checks are those of the top's main configuration on the same layout, which passed with the release bars.
+* Sign-off's drc reads a sample of each die's 10 um windows (324 of the top's 1617, 38 of the partition's 190). The partition passed on four further draws (`--seed` 2 to 5); the top was judged on the release run's draw alone.
+* The power estimate at SS and FF (run power-01) reads shift-mode power 10 to 11% below sign-off's at TT, since some RAM read paths stay unknown in the four-state run; sign-off's TT figures stay the figures of record.
 * One mutant of the partition's draw survives: the queue's empty flag in the one cycle after a write (22), which no port sequence can show, since the BIST engine that reads it needs eight quiet cycles in a row. Mutants 19, 97 and 98 are caught by the read-fault run (`test=faults`).
 
 The sign-off limits give each level a cell ceiling at twice the specification's estimate (46,000 a partition and 28,000 in the top) for the size check. The estimate itself is tracked by the project's own target check: the partition synthesizes at 19,222 cells against about 23,000, and the top at 14,418 against about 14,000. The partition's outline is a goal of the limits too (at most 16,700 um2, width over height 1.98 to 2.02), which its 182.52 x 91.26 um meets.
+
+## Release 1.0
+
+Release 1.0 is commit 70f2124, whose views come from the clean run recorded in run release-1.0. A fresh clone of commit 50af758 with `build/` empty ran
+
+    make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release SIGNOFF_TOP_SHIFT_FLAGS=--record
+
+which built both levels, passed `mcx_partition` and `mcx_partition-shift` with the release bars, and stopped at `mcx_top` on the record check: the partition's shift-mode configuration, run whole for the first time, stood under `build/signoff` beside its main run, and the top took each partition's power from it. Commit 70f2124 names the partition run that each top configuration reads, and changes no input of the build. On the same build, `make signoff-top SIGNOFF_FLAGS=--release` then passed, followed by `make signoff-top-shift`, `make own-checks` and `make handoff`. To rebuild the views, check out commit 70f2124 and run `make signoff THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release SIGNOFF_TOP_SHIFT_FLAGS="--only power,ir"`, which runs the top's shift-mode configuration as release 1.0 ran it; the views are collected under `build/handoff/` with `manifest.txt`, and `doc/integration.rst` describes them. The flow is deterministic at 8 threads: collected again on the same layouts, every view but the SPEF files carried the same SHA-256 sums, and the SPEF files differed only in their header's date line.
 
 ## Layout of the repository
 
@@ -64,7 +75,7 @@ The sign-off limits give each level a cell ceiling at twice the specification's 
 | `flow/` | floorplan, grid, placement, clock tree, routing and ECO stages of each level |
 | `tools/` | the tool layer: command lines, synthesis script, versions and which tool runs each step |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, flat timing, scan shift) |
+| `scripts/` | the project's own checks (floorplan and scan targets, flat timing, scan shift, gate-level bench) and the hand-off and power scripts |
 | `tests/` | unit tests, test inputs written here (`tests/cases/`) |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -79,4 +90,5 @@ The project needs the installed synthesis, place-and-route, simulation and equiv
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off collection |
 | `make handoff` | the hand-off views of both levels, the chain description and a manifest, under `build/handoff/` |
 | `make model` | the Murphi models (outside CI) |
+| `make gate-bench`, `make power-corners` | every bench run on the final netlists of both levels; power and current at SS, TT and FF in both modes |
 | `make final-timing-partition`, `make final-timing-top`, `make clock-report-top`, `make cell-breakdown` | the final timing as sign-off reads it and its comparison with sign-off's last run, the top's clock arrivals and port windows, and the added cells by kind |
