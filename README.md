@@ -48,7 +48,7 @@ Open:
 
 * Margin. The aim of 10 ps of setup and hold at sign-off is missed at the top (+0.6 ps setup into partition 5, +0.4 ps hold at an AHB input) and at the partition's hold (+9.3 ps). The windows of the partitions' outer inputs and of the head's inputs sum to 12 to 35 ps of setup and hold, set by the port budgets and 5% OCV on some 0.95 ns of unshared clock tree with no common path to take back at a port. A clock trunk of the project's own (five variants), moving 10 ps of the outer inputs' budget to the top, and higher goals for the ECO stage's trims did not widen them (run top-12, with figures). The tree builder's tree and the flow's last trims by flavour stay.
 * Hold padding. 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The flow's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01).
-* The top's shift-mode configuration has not run whole with the release bars. A release run compares every figure with `runs/signoff.csv`, which holds none for that configuration yet, and the one whole run that would write them was stopped when the top's main run had to be made again (run release-1.0). Its power and drop ran as before (`--only power,ir`); its other checks are those of the top's main configuration on the same layout, which passed with the release bars.
+* The top's shift-mode configuration has not run whole with the release bars (the one row of `signoff/pending`). A release run compares every figure with `runs/signoff.csv`, which holds none for that configuration yet, and the one whole run that would write them was stopped when the top's main run had to be made again (run release-1.0). Its power and drop ran as before (`--only power,ir`); its other checks are those of the top's main configuration on the same layout, which passed with the release bars.
 * Sign-off's drc reads a sample of each die's 10 um windows (324 of the top's 1617, 38 of the partition's 190). The partition passed on four further draws (`--seed` 2 to 5); the top was judged on the release run's draw alone.
 * The power estimate at SS and FF (run power-01) reads shift-mode power 10 to 11% below sign-off's at TT, since some RAM read paths stay unknown in the four-state run; sign-off's TT figures stay the figures of record.
 * One mutant of the partition's draw survives: the queue's empty flag in the one cycle after a write (22), which no port sequence can show, since the BIST engine that reads it needs eight quiet cycles in a row. Mutants 19, 97 and 98 are caught by the read-fault run (`test=faults`).
