@@ -144,4 +144,4 @@ What stays open
   the hold padding on the egress outputs, and mutant 22, as in run top-12 and run cells-01.
 * DRC at the top was judged on sign-off's one draw of windows.
 
-CI passed on commit 50af758 from a fresh clone with an empty HOME (8 of 8 steps, 20 minutes).
+CI passed on commit 50af758 and again on commit cb62d74, each from a fresh clone with an empty HOME (8 of 8 steps, 20 minutes each).

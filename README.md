@@ -40,7 +40,7 @@ Closed:
 * The partition passes the whole sign-off run at its 54% outline (53.67% measured), both modes timed, with its shift-mode power and drop within the limits.
 * Release 1.0: both levels pass their whole sign-off runs with the release bars, and the partition's shift-mode configuration too (run release-1.0). The top passes with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
 * The own checks pass on the release layouts, and each fails on its bad case: scan shift through 8 and 36 chains, the four-state reset at both levels, all 12 bench runs on the final netlists of both levels (`make gate-bench`, the BIST and TAP run and the read-fault run among them), flat timing (+14.0 ps setup at SS, +8.3 ps hold at FF, every shift-phase pair read), and 11 of 11 targets.
-* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars, the top's shift-mode one only once its first record is committed (see Open). CI passed on commit 50af758 from a fresh clone with an empty HOME (8 of 8 steps).
+* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars, the top's shift-mode one only once its first record is committed (see Open). CI passed on commits 50af758 and cb62d74 from fresh clones with an empty HOME (8 of 8 steps each).
 * The flow's final timing (`make final-timing-partition`, `make final-timing-top`) reads the final layouts as sign-off does, in OpenROAD, and agrees with sign-off's endpoints to 0.0 ps at func SS and FF at both levels. `make clock-report-top` gives the top's clock arrivals and port windows, and `make cell-breakdown` the cells that each level adds after synthesis (run cells-01).
 * `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, the description of all 36 chains and the shift-phase table, with a manifest of sizes and sums (25 files in release 1.0). The integration notes describe each view and give the clocks, budgets, resets, TAP, supply, power at each corner (`make power-corners`, run power-01) and limits.
 
