@@ -5,8 +5,11 @@ design = "designs/mcx_top.json"
 # The four shift phases come from one tester clock, a quarter period apart.
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
-# Sign-off's tools get twice their time at this size.
-patience = 2
+# Sign-off's tools get four times their time at this size. The longest of them is the constraint
+# audit at func SS, which reads every one of the top's 5,263 ports: 82.7 minutes of the whole run's
+# 86.5 in run release-1.0, on one thread. Twice as slow a host needs 166 minutes, past the 120 that
+# patience = 2 allowed and close to the 180 of 3; 4 allows 240.
+patience = 4
 
 [files]
 synth = "build/top/synth/synth.v"
