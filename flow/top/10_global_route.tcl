@@ -25,11 +25,13 @@ estimate_parasitics -global_routing
 report_scenes
 
 # REPAIR ON GLOBAL ROUTES
-# Timing alone. repair_design here put 24,718 buffers on 21,194 nets that run into or over the
-# partitions, for edges sharper than any limit asks, and the repair after it did not end. Slew and
-# load were repaired at placement and after the tree.
+# Timing alone, and hold on placement estimates as at the tree's repair. repair_design here put
+# 24,718 buffers on 21,194 nets that run into or over the partitions, for edges sharper than any
+# limit asks, and the repair after it did not end. Slew and load were repaired at placement and
+# after the tree.
 set_opt_config -keep_port_buffers 1
 repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

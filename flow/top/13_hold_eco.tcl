@@ -210,8 +210,12 @@ report_scenes
 # flavour while its inputs are the tighter side, or to a faster one while its outputs are, as long
 # as the tighter side gains and hold into and out of it keeps the hold ECO's margin (or what it had).
 # Then each end under the goal at func SS has the cells of its worst path, from the end back, step to
-# a faster flavour while the end gains and hold through the cell keeps that margin.
-set flavour_setup_goal 10.0  ;# at 5 ps, sign-off read a long done_slot path that the flow had left over 5 ps at -3.8 ps
+# a faster flavour while the end gains and hold through the cell keeps the trim's hold floor.
+set flavour_hold_floor 4.0  ;# ps of hold through a swapped cell that the path trim keeps, where it had more; at the
+                           ;# hold ECO's margin the trim left eg_ready[17] into u_partition4 at -2.3 ps of setup with
+                           ;# 8.1 ps of hold at FF, which its one hold buffer held (run top-14)
+set flavour_setup_goal 16.0  ;# at 5 ps, sign-off read a long done_slot path that the flow had left over 5 ps at -3.8 ps;
+                            ;# at 10 ps, with hold repaired on placement estimates, one eg_ready input at -2.2 ps (run top-14)
 
 # The next flavour of a cell in a direction, or "" where there is none.
 proc flavour_next {master direction} {
@@ -249,7 +253,7 @@ proc worst_hold_through {pin} {
 # Steps the cells of each worst path under the goal at func SS to a faster flavour, from the end back;
 # returns the number of cells swapped.
 proc trim_paths_by_flavour {goal} {
-  global partition_master hold_eco_margin
+  global partition_master flavour_hold_floor
   set db [ord::get_db]
   set swaps 0
   foreach path [find_timing_paths -path_delay max -scene func_SS -group_path_count 2000 -endpoint_path_count 1 \
@@ -273,7 +277,7 @@ proc trim_paths_by_flavour {goal} {
       if {$next eq ""} continue
       set hold_before [worst_hold_through $pin]
       $inst swapMaster [$db findMaster $next]
-      if {[worst_slack_of max func_SS -to $end] <= $slack + 0.05 || [worst_hold_through $pin] < min($hold_before, $hold_eco_margin)} {
+      if {[worst_slack_of max func_SS -to $end] <= $slack + 0.05 || [worst_hold_through $pin] < min($hold_before, $flavour_hold_floor)} {
         $inst swapMaster $master
       } else {
         incr swaps

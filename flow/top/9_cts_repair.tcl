@@ -24,6 +24,14 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 report_scenes
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold is repaired on placement estimates. The global-route estimates give the clock nets the
+# platform's layer values, which put the top's tree some 30% later than extraction, and more on the
+# reference registers' longer way through the clock mux than on a partition's clock pin ahead of the
+# view's fixed latency: they read the egress outputs 38 ps worse still than placement estimates, and
+# 83 to 163 ps short of sign-off, where the repair put 12,650 hold buffers that sign-off does not
+# need (run top-14).
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -63,22 +63,32 @@ proc partitions {} {
   return [lmap index [lsort -integer [dict keys $found]] { dict get $found $index }]
 }
 
-# Opens a stage's database behind the clock tree in both modes, each at the slow and the fast corner,
+# Opens a stage's database (or DEF) behind the clock tree in both modes, each at the slow and the fast corner,
 # with the sign-off constraints and each corner's partition view. Scenes are named MODE_CORNER. The
 # scenes stand before the constraints are read, so that port delays count from the registers' mean
 # clock arrival in each of them.
-proc open_modes {odb} {
+proc open_modes {odb {modes {func shift}}} {
   global libs partition_libs platform threads dont_use min_routing_layer max_routing_layer mode_sdc \
-    clock_wire_layer mesh_resistance
+    clock_wire_layer mesh_resistance tech_lef cell_lefs partition_lef
   set_thread_count $threads
-  read_db $odb
+  if {[file extension $odb] eq ".def"} {
+    # A DEF, for OpenROAD, which reads no database of the place-and-route tool.
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $partition_lef
+    read_def $odb
+  } else {
+    read_db $odb
+  }
   foreach corner {SS FF} {
     foreach lib [concat $libs($corner) $partition_libs($corner)] { read_liberty $lib }
   }
-  foreach mode {func shift} { set_mode $mode }
-  foreach mode {func shift} {
+  foreach mode $modes { set_mode $mode }
+  set ::open_scenes {}
+  foreach mode $modes {
     foreach corner {SS FF} {
       define_scene ${mode}_$corner -mode $mode -liberty [concat $libs($corner) $partition_libs($corner)]
+      lappend ::open_scenes ${mode}_$corner
     }
   }
   source $platform/setRC.tcl
@@ -87,7 +97,7 @@ proc open_modes {odb} {
   }
   set_wire_rc -clock -layer $clock_wire_layer
   set ::clock_tree_built 1
-  foreach mode {func shift} { read_sdc -mode $mode $mode_sdc($mode) }
+  foreach mode $modes { read_sdc -mode $mode $mode_sdc($mode) }
   set_dont_use $dont_use
   unset_dont_use [get_lib_cells $::hold_cells]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -95,7 +105,7 @@ proc open_modes {odb} {
 
 # Worst setup and hold slack of every scene, one line each.
 proc report_scenes {} {
-  foreach scene {func_SS func_FF shift_SS shift_FF} {
+  foreach scene $::open_scenes {
     puts [format "%-9s setup %8.1f ps hold %8.1f ps" $scene \
       [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
   }

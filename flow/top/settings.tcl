@@ -117,6 +117,7 @@ set clock_trim_goal 40  ;# ps of output setup slack beyond which a partition's c
 set clock_trim_hold_reserve 30  ;# ps of hold slack that a trim leaves on the side that it takes from
 set clock_delay_cell_delay 25  ;# ps of one balance buffer at SS, by which a delayed partition's clock moves
 set hold_eco_cell BUFx2_ASAP7_75t_R
-set hold_eco_margin 8  ;# ps of hold slack below which an end gets delay buffers; sign-off read port ends 5.6 ps worse at FF than the flow (run top-05)
+set hold_eco_margin 14  ;# ps of hold slack below which an end gets delay buffers; sign-off read port ends 5.6 ps worse at FF than the
+                         ;# flow (run top-05); 14 with the flavour trim's 16 ps gave +4.3 ps setup and +0.9 ps hold (run top-12)
 set hold_eco_cell_delay 26  ;# ps of one delay buffer at SS, taken from the setup slack
 set hold_eco_setup_reserve 10  ;# ps of setup slack that the delay buffers leave
