@@ -330,6 +330,26 @@ cell-breakdown:
 	  --level top $(TB)/synth/synth.v flow/top $(BREAKDOWN)/top --out $(CHECKS)/cell_breakdown.rst > /dev/null
 	cat $(CHECKS)/cell_breakdown.rst
 
+# HOLD BUFFERS BY PATH
+# Each hold buffer of a level's final layout with the worst hold path through it, read as final timing
+# reads it, in each mode of HOLD_BREAKDOWN_MODES at SS and FF, then grouped (run top-14). Shift mode
+# is left out unless asked for: on the partition it did not finish in 40 minutes a corner.
+HOLD_BREAKDOWN_MODES ?= func
+comma := ,
+HOLD_BREAKDOWN := $(CHECKS)/hold_breakdown
+
+.PHONY: hold-breakdown-partition hold-breakdown-top
+hold-breakdown-partition hold-breakdown-top: hold-breakdown-%:
+	rm -rf $(HOLD_BREAKDOWN)/$*
+	mkdir -p $(HOLD_BREAKDOWN)/$*
+	for mode in $(subst $(comma), ,$(HOLD_BREAKDOWN_MODES)); do for corner in SS FF; do \
+	  TIMING_LEVEL=$* BREAKDOWN_MODE=$$mode BREAKDOWN_CORNER=$$corner BREAKDOWN_OUT=$(HOLD_BREAKDOWN)/$* \
+	    $(call open_timing,flow/hold_breakdown.tcl,$(HOLD_BREAKDOWN)/$*/$${mode}_$${corner}.log); \
+	done; done
+	python3 scripts/hold_breakdown.py $(HOLD_BREAKDOWN)/$* --level $* --modes $(HOLD_BREAKDOWN_MODES) \
+	  > $(HOLD_BREAKDOWN)/$*.txt
+	cat $(HOLD_BREAKDOWN)/$*.txt
+
 # ALL
 # Every check runs even where one before it fails, and the bad cases follow.
 OWN_CHECKS := scan-sim-partition scan-sim-top xcheck gate-bench flat-timing check-targets
