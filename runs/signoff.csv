@@ -66,16 +66,16 @@ mcx_top,bench_reissued,32
 mcx_top,bench_shift_end_ns,3066
 mcx_top,bench_shift_start_ns,66
 mcx_top,bench_strays,1393
-mcx_top,cell_area_um2,4844.63
+mcx_top,cell_area_um2,3881.49
 mcx_top,core_area_um2,153463
 mcx_top,die_area_um2,154294
 mcx_top,excepted_endpoints,13292
 mcx_top,exceptions,16
-mcx_top,hold_slack_ns,0.00041
+mcx_top,hold_slack_ns,0.004564
 mcx_top,max_delays_ns,11
 mcx_top,period_ns,1
-mcx_top,power_mw,276.307
-mcx_top,setup_slack_ns,0.000602
+mcx_top,power_mw,275.787
+mcx_top,setup_slack_ns,0.006974
 mcx_top,synth_cells,14418
 mcx_top,timed_endpoints,24183
-mcx_top,wire_length_um,535701
+mcx_top,wire_length_um,530401
