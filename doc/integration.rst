@@ -445,7 +445,7 @@ Known limits
 ------------
 
 * Setup and hold margins at sign-off are thin: +0.6 ps of setup at SS (into partition 5 at ``eg_ready``) and +0.4 ps of hold at FF (at an AHB input) at the top, and +9.3 ps of hold at FF in the partition (run top-13). Both pass, but the chip's port timing has almost no room beyond the budgets above.
-* 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF. The router's own timer reads those ports apart from sign-off, and the padding stays until they agree (run cells-01). It costs area and power, not timing.
+* In release 1.0, 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF (run cells-01). It costs area and power, not timing. The flow after release 1.0 repairs hold before routing on placement estimates and leaves 24 hold buffers there, 1,724 in the top in all (run top-14); its views come with the next release.
 * One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
 * Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 in release 1.0. The partition passed on four further draws; the top on the release draw alone. The chip's own DRC must read the whole layout, with the real RAMs in place.

@@ -21,3 +21,4 @@ top-12-clock-trunk,top,route,,,,,,,"trials, no sign-off run: five clock trunks m
 top-13-clean-signoff,top,signoff,0.0006,0,0.0004,0,0,4845,"PASS at both levels from a fresh clone of commit b9e48b6 with make signoff (1 h 58 min, 8 cores); layouts identical to runs partition-09 and top-11; own checks pass; partition mutants 29 of 30 and 20 of 20"
 power-01-corners,both,power,,,,,,,"power at SS, TT and FF in both modes on the release 1.0 layouts (make power-corners): top func 263.7/273.0/288.1 mW, shift 43.6/47.7/55.2 mW; TT within 1.2% of sign-off in func, 10-11% below in shift"
 release-1.0,both,signoff,0.0006,0,0.0004,0,0,4845,"release 1.0 (commit 70f2124): fresh clone of 50af758 with build/ empty; SIGNOFF PASS with --release for mcx_partition (29), mcx_partition-shift (29) and mcx_top (30, second run at 70f2124 after the first read the partitions power from the shift-mode run); mcx_top-shift power and drop only; own checks pass; hand-off 25 files"
+top-14-hold-padding,top,signoff,0.0070,0,0.0046,0,0,3881,"hold repaired before routing on placement estimates (commit dfa3acf): egress hold buffers 14,319 to 24, top hold buffers 15,683 to 1,724, placed cells 44,932 to 31,369; whole run with --record SIGNOFF PASS (29 checks, 92.5 min); drc passed on --seed 2 to 5; partition flow unchanged after three margin trials"
