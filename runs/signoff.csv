@@ -79,3 +79,29 @@ mcx_top,setup_slack_ns,0.006974
 mcx_top,synth_cells,14418
 mcx_top,timed_endpoints,24183
 mcx_top,wire_length_um,530401
+mcx_top-shift,bench_collisions,321
+mcx_top-shift,bench_copy_rate,32
+mcx_top-shift,bench_crossing_aborted,6
+mcx_top-shift,bench_crossing_stopped,1
+mcx_top-shift,bench_crossing_trst_runs,1
+mcx_top-shift,bench_cycles,600
+mcx_top-shift,bench_header_rate,1
+mcx_top-shift,bench_latency_edges,11
+mcx_top-shift,bench_optional_headers,156
+mcx_top-shift,bench_reissued,32
+mcx_top-shift,bench_shift_end_ns,3066
+mcx_top-shift,bench_shift_start_ns,66
+mcx_top-shift,bench_strays,1393
+mcx_top-shift,cell_area_um2,3881.49
+mcx_top-shift,core_area_um2,153463
+mcx_top-shift,die_area_um2,154294
+mcx_top-shift,excepted_endpoints,13292
+mcx_top-shift,exceptions,16
+mcx_top-shift,hold_slack_ns,0.004564
+mcx_top-shift,max_delays_ns,11
+mcx_top-shift,period_ns,1
+mcx_top-shift,power_mw,53.0729
+mcx_top-shift,setup_slack_ns,0.006974
+mcx_top-shift,synth_cells,14418
+mcx_top-shift,timed_endpoints,24183
+mcx_top-shift,wire_length_um,530401
