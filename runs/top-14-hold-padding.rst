@@ -146,7 +146,8 @@ What was tried
    hold in one mode a session, since sign-off's SDC helper refuses a second mode's port delays with
    a reference pin in one session, and handed a DEF back to the router). OpenROAD's placement
    estimates read the egress outputs within 6 ps of sign-off at the minimum (table above). The
-   functional session found 570 ends short of hold (-132.5 ps at SS, at ``u_ahb_slave.address_q[28]``) and
+   functional session found 570 ends short of hold (-132.5 ps at SS, at
+   ``u_ahb_slave.address_q[28]``) and
    printed no progress line in 20 minutes, as every inserted buffer recomputed all required times;
    it was stopped and is not in the flow.
 2. Hold repaired on placement estimates in the place-and-route tool, at both repairs before routing
@@ -221,7 +222,8 @@ four-state reset at both levels, the 12 bench runs on both levels' final netlist
 top's RTL over the partition's netlist), flat timing and the targets, each with its bad case. Flat
 timing reads +18.1 ps setup at SS and +14.0 ps hold at FF (release 1.0: +14.0 and +8.3), shift mode
 +618.1 ps and +14.0 ps. The targets passed but for shift-mode drop, which found no top figure while
-the top's shift-mode run below had emptied its folder; it was run again after that run. The top's
+the top's shift-mode run below had emptied its folder; run again after it, the targets passed 11 of
+11 (drop 2.59% and 2.55% in functional mode, 0.48% and 0.45% in shift mode). The top's
 SLVT share is 12.1% (release 1.0: 8.5%), from the trims' flavour swaps; 3.7% of the block.
 
 Power at each corner (``make power-corners``), the top's own cells and the level's total, in mW:
@@ -270,6 +272,17 @@ each:
 
 With the whole run's own draw that makes five draws at the top, as at the partition. Each draw reads
 a fifth of the windows, and five draws need not cover the die.
+
+The top's shift-mode configuration ran whole on the same layout with ``--record`` (``signoff run
+signoff/mcx_top_shift.toml -j 8 --record --out build/signoff/mcx_top-shift``, 100 minutes with a CI
+run beside it), and wrote its first 26 rows of ``runs/signoff.csv``: 53.07 mW, drop 0.332% (VDD)
+and 0.305% (VSS), the main configuration's slack. It passed 28 checks and failed two. ``record``
+failed on its own pending row, which is now gone. ``levels`` failed because the partition's
+shift-mode run that it reads (``build/signoff/mcx_partition-shift``) had been a power-and-drop run in
+this build and judged no GDS. That configuration was then run whole again on the same partition
+layout (SIGNOFF PASS, 29 checks), and ``levels`` read again at the top (``--only levels``, its own
+``--out``) passed. The top's shift-mode configuration has still not ended a whole run in SIGNOFF
+PASS; the release run is the next whole run of it.
 
 Every egress output now reads 77 ps of hold or more at sign-off without a hold cell on its path. Of
 the repairs' 1,520 hold buffers the tree's repair added 1,428, the repair on global routes 65 and the
@@ -404,8 +417,8 @@ functional mode.
 
 The partition's repairs read hold on placement estimates already after the tree, where 3,765 of its
 4,904 hold buffers went in, at a margin of 15 ps; the repair on global routes added 545 and the
-routed repair 594. At the tree's repair, one RAM data pin (``u_overlay.u_overlay_ram.u_macro/wd_in[139]``)
-read 0.9 ps on placement estimates against 13.8 ps bare at sign-off: the estimates put the RAM's
+routed repair 594. At the tree's repair, one RAM data pin
+(``u_overlay.u_overlay_ram.u_macro/wd_in[139]``) read 0.9 ps on placement estimates against 13.8 ps bare at sign-off: the estimates put the RAM's
 clock pin 24.1 ps late and the launching register's 13.2 ps (``flow/partition/hold_study.tcl``).
 
 Three changes were built and read with sign-off's slack check (``--only``), against release 1.0's

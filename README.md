@@ -21,7 +21,7 @@ Figures of the partition are from release 1.0 (run release-1.0, commit 70f2124),
 | SLVT share of cells | at most 25% | 2.5% | 12.1% (block 3.7%) | `make check-targets` |
 | partition outline and utilization | 2:1 at 54% | 182.52 x 91.26 um, 53.67% | | `make check-targets` |
 | channels between partitions | at most 10 um | | 5 um, spine 10 um | `make check-targets` |
-| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.434% (VDD), 0.538% (VSS) func; 0.055%, 0.057% shift, at 1.0 times | top 1.62% (VDD), 1.50% (VSS) func, 0.30% and 0.31% shift; total 2.56% func, 0.46% shift | sign-off `ir`, `make check-targets` |
+| static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.434% (VDD), 0.538% (VSS) func; 0.055%, 0.057% shift, at 1.0 times | top 1.64% (VDD), 1.50% (VSS) func, 0.33% and 0.30% shift; total 2.59% func, 0.48% shift | sign-off `ir`, `make check-targets` |
 | clock slew at TT | at most 60 ps | 26.0 ps | 54.1 ps | sign-off `clocks` |
 | cells, estimated | about 23,000 a partition and 14,000 in the top | 19,222 synthesized, 27,503 placed | 14,418 synthesized, 31,369 placed (release 1.0: 44,932) | sign-off `size`, `placement` |
 | macros | 104 | 13 a partition | 104 in all | sign-off `macros` |
@@ -41,7 +41,7 @@ Closed:
 * Release 1.0: both levels pass their whole sign-off runs with the release bars, and the partition's shift-mode configuration too (run release-1.0). The top passes with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
 * The top's hold padding on the egress outputs is gone. The place-and-route tool's repairs before routing had read those outputs 83 to 163 ps short of sign-off: its global-route estimates put the clock nets some 30% late, and its timer takes an output's reference register late-derated where sign-off takes it early (run top-14, term by term). Hold is now repaired before routing on placement estimates: 24 hold buffers stand on the egress outputs in place of 14,319, the top has 31,369 placed cells and 3,881.5 um2 of cells in place of 44,932 and 4,844.6, and its whole sign-off run passes with setup +7.0 ps and hold +4.6 ps (run top-14, with `--record`). Sign-off's drc passed at the top on four more draws of windows (`--seed` 2 to 5).
 * The own checks pass on the current layouts, and each fails on its bad case: scan shift through 8 and 36 chains, the four-state reset at both levels, all 12 bench runs on the final netlists of both levels (`make gate-bench`, the BIST and TAP run and the read-fault run among them), flat timing (+18.1 ps setup at SS, +14.0 ps hold at FF, every shift-phase pair read), and 11 of 11 targets.
-* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars, the top's shift-mode one only once its first record is committed (see Open). CI passed on commits 50af758 and cb62d74 from fresh clones with an empty HOME (8 of 8 steps each).
+* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars; each now has its record in `runs/signoff.csv`. CI passed on commits 50af758 and cb62d74 from fresh clones with an empty HOME (8 of 8 steps each).
 * The flow's final timing (`make final-timing-partition`, `make final-timing-top`) reads the final layouts as sign-off does, in OpenROAD, and agrees with sign-off's endpoints to 0.0 ps at func SS and FF at both levels. `make clock-report-top` gives the top's clock arrivals and port windows, and `make cell-breakdown` the cells that each level adds after synthesis (run cells-01).
 * `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, the description of all 36 chains and the shift-phase table, with a manifest of sizes and sums (25 files in release 1.0). The integration notes describe each view and give the clocks, budgets, resets, TAP, supply, power at each corner (`make power-corners`, run power-01) and limits.
 
@@ -50,7 +50,7 @@ Open:
 * Margin. The aim of 10 ps of setup and hold at sign-off is missed at the top (+7.0 ps setup into partition 5 at `eg_ready`, +4.6 ps hold into partition 0 at `eg_ready`) and at the partition's hold (+9.3 ps). The windows of the partitions' outer inputs and of the head's inputs sum to 12 to 35 ps of setup and hold, set by the port budgets and 5% OCV on some 0.95 ns of unshared clock tree with no common path to take back at a port. A clock trunk of the project's own (five variants), moving 10 ps of the outer inputs' budget to the top, and higher goals for the ECO stage's trims did not widen them (run top-12, with figures). The tree builder's tree and the flow's last trims by flavour stay.
 * Hold padding in the partition. Of its 4,904 hold buffers, 591 on the RAMs' data pins and 57 on outputs are more than sign-off asks in functional mode by 5 ps or more; the outer and spine inputs need theirs, and the 1,864 on scan inputs serve shift mode, whose read of them did not finish. Three changes to the partition's hold margins and estimates each lost some of release 1.0's margins, bound by the outer inputs' paths into the RAMs' read enables (run top-14), so the partition's flow is as it was. At the top, 121 hold buffers on the release inputs and 17 on the partitions' returns are more than functional mode asks.
 * Release 1.1 is not made yet: the top's new layout has its record, and the release run with the release bars on all four configurations from a fresh clone comes next.
-* The top's shift-mode configuration has not run whole with the release bars (the one row of `signoff/pending`). A release run compares every figure with `runs/signoff.csv`, which holds none for that configuration yet, and the one whole run that would write them was stopped when the top's main run had to be made again (run release-1.0). Its power and drop ran as before (`--only power,ir`); its other checks are those of the top's main configuration on the same layout, which passed with the release bars.
+* The top's shift-mode configuration has its first record (a whole run with `--record` on the current layout, run top-14), so a release run can now run all four configurations with the release bars. That run passed 28 checks and failed `levels`, because this build's run of the partition's shift-mode configuration had been power and drop only; after a whole run of that configuration (SIGNOFF PASS) `levels` passed at the top on its own, but the top's shift-mode configuration has not yet ended a whole run in SIGNOFF PASS.
 * Sign-off's drc reads a sample of each die's 10 um windows (324 of the top's 1617, 38 of the partition's 190), on five draws at each level now; no draw reads the whole die.
 * The power estimate at SS and FF (run power-01) reads shift-mode power 10 to 11% below sign-off's at TT, since some RAM read paths stay unknown in the four-state run; sign-off's TT figures stay the figures of record.
 * One mutant of the partition's draw survives: the queue's empty flag in the one cycle after a write (22), which no port sequence can show, since the BIST engine that reads it needs eight quiet cycles in a row. Mutants 19, 97 and 98 are caught by the read-fault run (`test=faults`).
