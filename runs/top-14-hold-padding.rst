@@ -1,5 +1,5 @@
 Top: where the egress hold padding came from, and hold repaired on placement estimates
-=====================================================================================
+======================================================================================
 
 Release 1.0 carries 15,574 hold buffers at the top, 14,319 of them between the partitions' egress
 pins and the ``eg_*`` ports (run cells-01), where sign-off reads 120 to 150 ps of hold slack at FF.
