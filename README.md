@@ -41,7 +41,7 @@ Closed:
 * Release 1.0: both levels pass their whole sign-off runs with the release bars, and the partition's shift-mode configuration too (run release-1.0). The top passes with setup at SS and hold at FF met by thin margins (+0.6 ps and +0.4 ps), clock slew at TT at 52.0 ps, and drop, LVS and drc clean.
 * The top's hold padding on the egress outputs is gone. The place-and-route tool's repairs before routing had read those outputs 83 to 163 ps short of sign-off: its global-route estimates put the clock nets some 30% late, and its timer takes an output's reference register late-derated where sign-off takes it early (run top-14, term by term). Hold is now repaired before routing on placement estimates: 24 hold buffers stand on the egress outputs in place of 14,319, the top has 31,369 placed cells and 3,881.5 um2 of cells in place of 44,932 and 4,844.6, and its whole sign-off run passes with setup +7.0 ps and hold +4.6 ps (run top-14, with `--record`). Sign-off's drc passed at the top on four more draws of windows (`--seed` 2 to 5).
 * The own checks pass on the current layouts, and each fails on its bad case: scan shift through 8 and 36 chains, the four-state reset at both levels, all 12 bench runs on the final netlists of both levels (`make gate-bench`, the BIST and TAP run and the read-fault run among them), flat timing (+18.1 ps setup at SS, +14.0 ps hold at FF, every shift-phase pair read), and 11 of 11 targets.
-* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars; each now has its record in `runs/signoff.csv`. CI passed on commits 50af758 and cb62d74 from fresh clones with an empty HOME (8 of 8 steps each).
+* `make signoff` rebuilds both levels to GDS from a clean checkout and runs the sign-off command, the own checks and the hand-off collection; `SIGNOFF_FLAGS=--release` runs every configuration with the release bars; each now has its record in `runs/signoff.csv`. CI passed on commits 50af758 and cb62d74 from fresh clones with an empty HOME (8 of 8 steps each), and the test command passed again in a fresh clone of commit d6cd229 with an empty HOME (8 of 8 steps).
 * The flow's final timing (`make final-timing-partition`, `make final-timing-top`) reads the final layouts as sign-off does, in OpenROAD, and agrees with sign-off's endpoints to 0.0 ps at func SS and FF at both levels. `make clock-report-top` gives the top's clock arrivals and port windows, and `make cell-breakdown` the cells that each level adds after synthesis (run cells-01).
 * `make handoff` collects GDS, LEF and Liberty (SS, TT, FF) of both levels, the final netlists, SPEF for each corner and SDC for each mode, the description of all 36 chains and the shift-phase table, with a manifest of sizes and sums (25 files in release 1.0). The integration notes describe each view and give the clocks, budgets, resets, TAP, supply, power at each corner (`make power-corners`, run power-01) and limits.
 
