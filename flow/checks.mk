@@ -332,15 +332,15 @@ cell-breakdown:
 
 # HOLD BUFFERS BY PATH
 # Each hold buffer of a level's final layout with the worst hold path through it, read as final timing
-# reads it, in each mode of HOLD_BREAKDOWN_MODES at SS and FF, then grouped (run top-14). Shift mode
-# is left out unless asked for: on the partition it did not finish in 40 minutes a corner.
-HOLD_BREAKDOWN_MODES ?= func
+# reads it, in each mode of HOLD_BREAKDOWN_MODES at SS and FF, then grouped (runs top-14 and
+# release-1.1).
+HOLD_BREAKDOWN_MODES ?= func,shift
 comma := ,
 HOLD_BREAKDOWN := $(CHECKS)/hold_breakdown
 
 .PHONY: hold-breakdown-partition hold-breakdown-top
 hold-breakdown-partition hold-breakdown-top: hold-breakdown-%:
-	rm -rf $(HOLD_BREAKDOWN)/$*
+	rm -rf $(HOLD_BREAKDOWN)/$* $(HOLD_BREAKDOWN)/$*.txt
 	mkdir -p $(HOLD_BREAKDOWN)/$*
 	for mode in $(subst $(comma), ,$(HOLD_BREAKDOWN_MODES)); do for corner in SS FF; do \
 	  TIMING_LEVEL=$* BREAKDOWN_MODE=$$mode BREAKDOWN_CORNER=$$corner BREAKDOWN_OUT=$(HOLD_BREAKDOWN)/$* \

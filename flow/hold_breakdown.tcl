@@ -26,6 +26,11 @@ write_spef $out/$corner.spef
 read_spef $out/$corner.spef
 set ::clock_tree_built 1
 foreach sdc $mode_sdc($mode) { read_sdc $sdc }
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which leaves the
+# gated registers untimed in shift mode (sign-off times them). The shift-mode read therefore leaves
+# scan_en free, with test_mode still held at 1: every scan input is timed at the shift clock as in
+# sign-off's shift mode, and the data inputs are timed at the shift clock too.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -35,47 +40,20 @@ set_cmd_units -time ps
 
 proc is_hold_cell {name} { regexp {^(hold[0-9]+|hold_eco_[0-9]+)$} $name }
 
-# The timing ends that an output pin reaches through single-input cells (buffers and inverters), at
-# most ten deep: register and RAM data pins and output ports.
-proc ends_after {pin} {
-  set ends {}
-  set frontier [list $pin]
-  for {set depth 0} {$depth < 10 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach driver $frontier {
-      set net [get_nets -of_objects $driver]
-      if {$net eq ""} continue
-      foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![get_property $cell is_macro]
-            && ![string match "*DFF*" [get_property $cell ref_name]] && ![string match "SDF*" [get_property $cell ref_name]]} {
-          lappend next $outputs
-        } else {
-          lappend ends $load
-        }
-      }
-      foreach port [get_ports -quiet -of_objects $net] {
-        if {[get_property $port direction] eq "output"} { lappend ends $port }
-      }
-    }
-    set frontier $next
-  }
-  return $ends
-}
+# One full update of the timing first: without it, the first search through a buffer in shift mode
+# had not ended after ten minutes; after it, each search takes some 30 ms.
+report_worst_slack -min
 
 set file [open $out/hold_buffers_${mode}_$corner.tsv w]
 puts $file "buffer\tstart\tstart_kind\tend\tend_kind\tslack_ps\thold_delay_ps\thold_cells"
 set unread 0
+set read 0
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
   if {![is_hold_cell $name]} continue
+  if {[incr read] % 500 == 0} { puts "$read hold buffers read, [clock format [clock seconds] -format %T]"; flush stdout }
   set output [get_pins -of_objects $inst -filter "direction == output"]
-  # The path to the ends that the buffer feeds; through the buffer alone, OpenROAD searched shift
-  # mode's paths for hours.
-  set ends [ends_after $output]
-  set path [expr {[llength $ends] ? [lindex [find_timing_paths -path_delay min -through $output -to $ends] 0] : ""}]
+  set path [lindex [find_timing_paths -path_delay min -through $output] 0]
   if {$path eq ""} {
     puts $file "$name\t-\tnone\t-\tnone\t-\t-\t-"
     incr unread
