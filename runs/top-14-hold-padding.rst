@@ -333,6 +333,12 @@ functional mode asks (the release inputs read +4.7 to +51 ps without them, the r
 more); whether shift mode asks for them, and why the repairs put them in, is not read here. The scan
 inputs' 194 and the 1,022 without a functional path serve shift mode.
 
+Correction (run hold-01): this table of the top was read only to the ends that each buffer reaches
+through buffers and inverters, which finds no path for a buffer ahead of a gate. Read through each
+buffer, in both modes, 920 of the 1,022 are on the head's port inputs and needed, and 102 on
+``scan_in``; no other buffer of the top serves shift mode alone. The table of the partition below was
+read through each buffer and stands.
+
 The partition's hold buffers
 ----------------------------
 
@@ -450,3 +456,7 @@ the partition's flow stays as it was and its padding stays open, with the figure
 The shift-mode reads of the partition's buffers (the same script in shift mode, once through each
 buffer and once to the ends that it feeds) ran for some 40 and 25 minutes at each corner without
 finishing and were stopped; the scan inputs' need is not known from this run.
+
+Later (run hold-01): those reads had stalled on the timer's first search, not on the paths. Read in
+both modes, the scan inputs' buffers have the same slack in shift mode as in functional mode, so the
+figures above are their need.
