@@ -3,7 +3,7 @@ Integration notes
 
 donaghadee-mcx is delivered as one hard block, ``mcx_top``, with its eight partitions (``mcx_partition``, instances ``u_partition0`` to ``u_partition7``) already placed inside it. The die is 769.122 x 200.61 um and a partition 182.52 x 91.26 um. These notes give what the chip needs to place the block, connect it, feed it and bring it up. Ports and registers are in the interface document.
 
-The hand-off set of release 1.0 was collected by its clean run (run release-1.0, commit 70f2124), on the layouts of runs partition-09 and top-11, which that run rebuilt unchanged from an empty build folder. Sign-off figures below are those of run top-13, which equal those of the release run and of runs partition-09 and top-11.
+The hand-off set of release 1.1 was collected by its clean run (run release-1.1, commit a773d48), which built both levels from an empty build folder. The partition's layout is that of release 1.0 (runs partition-09 and release-1.0); the top's is that of run top-14. Sign-off figures below are those of run release-1.1 unless a run is named.
 
 Views
 -----
@@ -98,7 +98,7 @@ The block has one supply, VDD and VSS, at the kit's 0.7 V typical. It must be fe
    * - feed
      - each bump feeds the M9 straps under it (1.9 um, a VDD and a VSS strap every 6 um)
 
-The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.62% (VDD) and 1.50% (VSS) at the top in functional mode, and the project's target check puts the total with the partition's own at 2.56%, against its limit of 3% at 1.25 times the workload's power (run top-13).
+The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.64% (VDD) and 1.50% (VSS) at the top in functional mode, and the project's target check puts the total with the partition's own at 2.59%, against its limit of 3% at 1.25 times the workload's power (run release-1.1).
 
 Power and current
 -----------------
@@ -117,27 +117,27 @@ Power of record is sign-off's, on a simulated workload over the final netlist wi
      - func
      - 33.47 mW (27.58 mW of it RAMs)
      - 47.8 mA
-     - partition-09, top-13
+     - release-1.1
    * - ``mcx_partition``
      - shift
      - 6.14 mW
      - 8.8 mA
-     - top-13
+     - release-1.1
    * - ``mcx_top``
      - func
-     - 276.3 mW (267.7 mW of it the 8 partitions)
-     - 394.7 mA
-     - top-11, top-13
+     - 275.8 mW (267.7 mW of it the 8 partitions)
+     - 394.0 mA
+     - release-1.1
    * - ``mcx_top``
      - shift
-     - 53.0 mW (49.1 mW of it the 8 partitions)
+     - 53.1 mW (49.1 mW of it the 8 partitions)
      - 75.8 mA
-     - top-13
+     - release-1.1
 
 At each corner
 ~~~~~~~~~~~~~~
 
-``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. Run power-01, on the layouts of release 1.0:
+``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. The partition's figures are from run power-01, the top's from run top-14, on the layouts of release 1.1:
 
 .. list-table:: Estimated power and current (cells, RAMs at the requirement's figures, total)
    :header-rows: 1
@@ -155,15 +155,15 @@ At each corner
      - 5.48 mW, 7.8 mA
      - 6.30 mW, 8.2 mA
    * - ``mcx_top`` func
-     - 263.7 mW, 418.6 mA
+     - 263.7 mW, 418.5 mA
      - 273.0 mW, 390.0 mA
-     - 288.1 mW, 374.1 mA
+     - 288.1 mW, 374.2 mA
    * - ``mcx_top`` shift
-     - 43.6 mW, 69.2 mA
+     - 43.6 mW, 69.1 mA
      - 47.7 mW, 68.1 mA
-     - 55.2 mW, 71.7 mA
+     - 55.3 mW, 71.8 mA
 
-At TT the estimate reads the functional power within 1.2% of sign-off's at both levels, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.125 mW a partition and 0.90 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.05 times in functional mode, 1.15 times in shift mode), and current is highest at SS in functional mode (1.08 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
+At TT the estimate reads the functional power within 1.2% of sign-off's at both levels, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.125 mW a partition and 0.86 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.05 times in functional mode, 1.15 times in shift mode), and current is highest at SS in functional mode (1.08 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
 
 The RAMs are counted at the requirement's figures per instance (64x256 at 3.5 mW and 64x64 at 2.0 mW at full rate, 0.2 mW idle), since sign-off reads copies of their kit views without power groups. Every power, current and drop figure is therefore an estimate.
 
@@ -204,7 +204,7 @@ Clocks
 
 ``clk``, the scan clocks and ``tck`` are asynchronous to each other. The four scan clocks are one tester clock in four phases and must keep their order and their quarter period at the pins. The clock muxes that ``test_mode`` drives are not glitch-free, so ``test_mode`` must only change while ``clk`` and every ``scan_clk`` are stopped.
 
-The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it).
+The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it), on release 1.0's layout; it was not read again on release 1.1's, whose ``clk`` and ``tck`` figures moved by at most 7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -222,19 +222,19 @@ The insertion delay below is from the clock pin to the registers, as the views c
      - 234.9 to 263.9
      - 177.1 to 202.7
    * - top ``clk``
-     - 749.2 to 907.5
-     - 552.9 to 659.7
-     - 437.1 to 517.0
+     - 742.6 to 908.8
+     - 546.6 to 656.7
+     - 431.2 to 512.0
    * - top ``tck``
-     - 142.5 to 171.0
-     - 104.4 to 124.5
-     - 82.6 to 99.8
+     - 142.3 to 170.8
+     - 104.9 to 122.9
+     - 83.5 to 97.5
    * - top ``scan_clk0``, shift mode
      - 550.0 to 638.3
      - 391.1 to 457.3
      - 300.9 to 356.9
 
-In shift mode ``scan_clk1`` to ``scan_clk3`` reach the partitions' ``scan_clk`` pins 271 to 473 ps after their edge at SS and 144 to 301 ps at FF, on the paths that sign-off's shift-mode reports list (run top-11), and the partition's own tree then adds its view's figures.
+In shift mode ``scan_clk1`` to ``scan_clk3`` reach the partitions' ``scan_clk`` pins 271 to 473 ps after their edge at SS and 144 to 301 ps at FF, on the paths that sign-off's shift-mode reports list (run top-11, release 1.0's layout), and the partition's own tree then adds its view's figures.
 
 Port budgets
 ------------
@@ -358,11 +358,11 @@ The chain description (``LEVEL_scan_chains.txt``) is plain text. Lines that begi
 
 ``chain N scan_in PORT scan_out PORT clock PORT length FLOPS inversions COUNT through SEGMENTS``
 
-where ``through`` gives the level's name for a chain of its own, or the partition instances and their chain numbers in shift order (``u_partition1:0,u_partition5:0``). One line per flop follows, in shift order, with its position and its full instance name: position 1 is loaded from ``scan_in`` on the first edge, and the last position drives ``scan_out``. A flop inside a partition carries its instance as a prefix (``u_partition1/u_fifo.gen_entry[0].data_q[14]$_DFF_P_``). ``inversions`` counts the flops. The netlist adds an even number of inverters on some chains, so the polarity at ``scan_out`` follows the flop count (scan shift check, run top-13).
+where ``through`` gives the level's name for a chain of its own, or the partition instances and their chain numbers in shift order (``u_partition1:0,u_partition5:0``). One line per flop follows, in shift order, with its position and its full instance name: position 1 is loaded from ``scan_in`` on the first edge, and the last position drives ``scan_out``. A flop inside a partition carries its instance as a prefix (``u_partition1/u_fifo.gen_entry[0].data_q[14]$_DFF_P_``). ``inversions`` counts the flops. The netlist adds an even number of inverters on some chains, so the polarity at ``scan_out`` follows the flop count (scan shift check, runs top-13 and release-1.1).
 
 The description fails to generate on a chain whose length disagrees with its flops, a flop in two chains, a gap in the chain numbers, or a port, instance or flop that the final netlist does not hold. ``make handoff-bad`` shows each script failing on a bad input.
 
-Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. The worst of each group in sign-off's shift-mode reports of run top-11 is:
+Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. The worst of each group in sign-off's shift-mode reports of run release-1.1 is:
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +373,8 @@ Within a phase, hold in shift mode rests on the paths' own delays. Across phases
      - setup at SS, ps
    * - phase 0 to 1
      - top to partition
-     - +7575.8
-     - +1706.8
+     - +7566.8
+     - +1736.4
    * - phase 1 to 2
      - none
      -
@@ -385,40 +385,40 @@ Within a phase, hold in shift mode rests on the paths' own delays. Across phases
      -
    * - phase 3 to 0
      - partition to top
-     - +7874.1
-     - +1370.6
+     - +7918.9
+     - +1369.6
    * - phase 0 to 3
      - top to partition
-     - +2511.7
-     - +6669.3
+     - +2510.6
+     - +6691.2
    * - phase 1 to 0
      - partition to top
-     - +2671.5
-     - +6628.9
+     - +2705.6
+     - +6640.1
    * - phase 0 to 2, phase 2 to 0
      - top to partition, partition to top
-     - +4991.0, +5301.6
-     - +4147.6, +3939.7
+     - +4999.1, +5314.8
+     - +4229.9, +3984.3
    * - within phase 0
      - top registers
-     - +5.6
-     - +9026.5
+     - +12.4
+     - +9033.2
    * - within phase 0
      - top to partition, partition to top
-     - +110.6, +52.8
-     - +9006.5, +9319.7
+     - +95.7, +30.2
+     - +8976.5, +9493.2
    * - within phase 0
      - ports to and from the top's registers
-     - +25.7, +52.8
-     - +4546.6, +4632.1
+     - +35.9, +51.1
+     - +4549.0, +4617.8
    * - within phases 0 to 3
      - chain joints (partition j to j+4)
-     - +96.7 to +97.7
-     - +9503.9 to +9506.2
+     - +96.6 to +98.0
+     - +9504.1 to +9506.0
    * - within phases 0 to 3
      - chain ports to and from the partitions
-     - +66.4 to +930.9
-     - +2820.0 to +4567.9
+     - +34.7 to +953.7
+     - +2867.3 to +4633.6
 
 The partitions of phases 1 to 3 meet each other only through the top on phase 0, so boundaries 1 to 2 and 2 to 3 carry no path. Each group is the worst over the endpoints' worst paths, so a crossing that is not the worst path at its endpoint is not seen there. Flat timing (``make flat-timing``, shift mode at FF) reads every pair of phases with no such limit, through both levels' netlists, and finds no path from phase 1 to 2 or from 2 to 3 either. The full table is ``mcx_top_shift_phases.txt``.
 
@@ -444,10 +444,9 @@ The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``, 13 a partition, 104 in 
 Known limits
 ------------
 
-* Setup and hold margins at sign-off are thin: +0.6 ps of setup at SS (into partition 5 at ``eg_ready``) and +0.4 ps of hold at FF (at an AHB input) at the top, and +9.3 ps of hold at FF in the partition (run top-13). Both pass, but the chip's port timing has almost no room beyond the budgets above.
-* In release 1.0, 14,319 of the top's 15,574 hold buffers stand on the egress outputs, where sign-off reads some 120 ps of hold slack at FF (run cells-01). It costs area and power, not timing. The flow after release 1.0 repairs hold before routing on placement estimates and leaves 24 hold buffers there, 1,724 in the top in all (run top-14); its views come with the next release.
+* Setup and hold margins at sign-off are thin: +7.0 ps of setup at SS (into partition 5 at ``eg_ready``) and +4.6 ps of hold at FF (into partition 0 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.1). Both pass, but the chip's port timing has little room beyond the budgets above.
+* Hold padding: in release 1.1 the top has 1,724 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14 and hold-01). It costs area and power, not timing.
 * One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
-* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 in release 1.0. The partition passed on four further draws; the top on the release draw alone. The chip's own DRC must read the whole layout, with the real RAMs in place.
-* The top's shift-mode configuration ran power and drop only in release 1.0; its other checks are those of the main configuration, which passed with the release bars on the same layout.
-* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.0 they were (run release-1.0), and the table is rebuilt only when those reports change.
+* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
+* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.1 they were (run release-1.1), and the table is rebuilt only when those reports change.
