@@ -70,7 +70,9 @@ Verdicts
    SIGNOFF PASS mcx_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    every sign-off step passed
 
-Every figure that the record compares equalled ``runs/signoff.csv`` (29 of 29 in each partition
+The lock check read the testbench and the limits against the locked copies in each configuration
+("0 of 11 locked files are missing or changed", no pending row). Every figure that the record
+compares equalled ``runs/signoff.csv`` (29 of 29 in each partition
 configuration, 28 of 28 in ``mcx_top``, 28 of 28 in ``mcx_top-shift``):
 
 .. code-block:: text
