@@ -39,6 +39,7 @@ Closed:
 * RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4) with its testbench, reference model and Murphi models; RTL freeze since run top-04, with one later change for timing recorded in run rtl-freeze.
 * Release 1.1: both levels and both shift-mode configurations pass sign-off with the release bars in one clean build, and the own checks pass on its layouts, each failing on its bad case (run release-1.1).
 * The top's hold padding on the egress outputs is gone: hold is repaired before routing on placement estimates, which the place-and-route tool read 83 to 163 ps short of sign-off there (run top-14). The top has 31,369 placed cells in place of 44,932, and its worst setup and hold margins rose from +0.6 and +0.4 ps to +7.0 and +4.6 ps.
+* The test command (`make ci`, through `.ci/run`) passed in a fresh clone of commit ed1faad with an empty HOME (8 of 8 steps).
 * Every hold buffer of both levels is read by path in both modes (`make hold-breakdown-partition`, `make hold-breakdown-top`, run hold-01).
 * Hand-off: `make handoff` collects GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode, the chain description and the shift-phase table of both levels with a manifest; `doc/integration.rst` describes them.
 
