@@ -1,9 +1,7 @@
 kind = "block"
 kit = "asap7"
-# Planned size: a ceiling at twice the specification's estimate of about 23,000 cells,
-# since synthesis settings alone move the count by half. The estimate itself is tracked
-# by the project's own target check.
-cells = 46000
+# Planned size: the requirement's estimate of about 23,000 cells.
+cells = 23000
 
 [limits]
 ir_drop_pct = 0.6

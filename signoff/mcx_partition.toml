@@ -90,8 +90,12 @@ modes = ["func"]
 reason = "the last flops of the scan chains, which the stitch by location takes from the queues' output skids and the overlay word register, drive scan_out; it carries their state only in shift mode, when they run on scan_clk, and nothing samples it in functional mode"
 
 # POWER
-# The RAMs are taken at the specification's figures for the functional workload, per instance.
+# The cells' switching is averaged over the workload's 600 measured cycles of back-to-back writes
+# to a group of all 32 ports, which the bench marks with its workload_start_ns and workload_end_ns
+# figures. The RAMs are taken at the specification's figures for that workload, per instance.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 macro_mw.fakeram7_64x256 = 3.5
 macro_mw.fakeregfile_64x64 = 2.0

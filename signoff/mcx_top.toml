@@ -112,5 +112,10 @@ modes = ["func"]
 reason = "the spine registers drive the partitions' broadcast, configuration and BIST inputs on clk; the view's scan_clk arcs at these inputs belong to shift mode only, since test_mode holds the partition's clock mux on clk in functional mode"
 
 # POWER
+# The cells' switching is averaged over the workload's 600 measured cycles of back-to-back writes
+# to a group of all 32 ports, which the bench marks with its workload_start_ns and workload_end_ns
+# figures.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
