@@ -307,10 +307,10 @@ Resets
 
    * - reset
      - minimum length
-     - while it is asserted
+     - behaviour
    * - ``rst_n``
      - 16 ``clk`` cycles, with ``clk`` running, and until no return for a copy sent before it can still arrive
-     - No port takes a transfer. ``in_ready`` and ``ahb_hreadyout`` rise within 8 cycles of its release.
+     - From the first ``clk`` edge after ``rst_n`` is asserted, and for the cycles that the reset synchronizers need after it rises, no port takes a transfer; a transfer on that first edge is discarded with everything in flight. ``in_ready`` and ``ahb_hreadyout`` rise within 8 cycles of its release.
    * - ``trst_n``
      - one ``tck`` period
      - TMS must be held high, so that the TAP stays in Test-Logic-Reset on the edges after the release
@@ -319,7 +319,7 @@ The order at power-up and between modes is:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0 for functional use, with every clock stopped.
 #. Start ``clk`` and ``tck``, assert ``rst_n`` and ``trst_n``, and release ``trst_n`` with TMS high.
-#. Release ``rst_n`` after at least 16 ``clk`` cycles. The ingress arbiter's slot pool and the egress link layers must be reset by the same signal.
+#. Release ``rst_n`` after at least 16 ``clk`` cycles. The ingress arbiter's slot pool, the egress link layers and the AHB-Lite master, whose HRESETn ``rst_n`` is, must be reset by the same signal.
 #. Make the first BIST request through the TAP only after ``rst_n`` has risen. A request that the fabric side sees before it has seen the request low since ``rst_n`` is answered as aborted, with no run.
 #. For scan, stop the clocks, raise ``test_mode``, then start the scan clocks. In test mode the reset synchronizers pass ``rst_n`` straight through, and with ``scan_en`` high no reset reaches a flop's next state.
 

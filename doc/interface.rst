@@ -174,14 +174,14 @@ Release
 
 The egress link layer of port p returns the slot of each copy once, after it no longer needs the payload, by a one-cycle ``rel_valid[p]`` with the slot in its ``rel_slot`` field. There is no ready: up to 32 returns are taken per cycle. A port holds at most one copy of a slot at a time, because a slot is only reused after it is freed.
 
-A return for a slot of which the port holds no unreturned copy is a stray. It is ignored and counted in the partition's ``STRAY_RELEASES``. A return in the same cycle as the copy of that slot is queued on that port counts as a stray, because the copy is not yet out. Returns are ignored while the block is in reset.
+A return for a slot of which the port holds no unreturned copy is a stray. It is ignored and counted in the partition's ``STRAY_RELEASES``. A port holds a copy from the edge at which it is written into its queue (edge 9 after its header is taken, with no stall, and one edge later for each further pass when ``LANES`` is below 4), whether or not it has left on ``eg_*``. A return sampled before that edge is a stray, and one sampled at it or later is the copy's return. A link layer returns only copies that it has taken. Returns are ignored while the block is in reset.
 
 Configuration (AHB-Lite)
 ------------------------
 
-The slave takes single 32-bit transfers (``ahb_hsize`` = 2) at word-aligned addresses. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so bursts work as runs of single transfers. A transfer of another size, or to an address outside the map, gets the two-cycle ERROR response and has no effect. Every transfer inserts at least one wait state. Transfers to a partition's window wait until the partition has answered, which takes a bounded time except for an overlay command during that partition's BIST run, which waits until the run ends.
+The slave takes single 32-bit transfers (``ahb_hsize`` = 2) at word-aligned addresses. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so bursts work as runs of single transfers. A transfer of another size, or to an address outside the map, gets the two-cycle ERROR response and has no effect. Every transfer inserts at least one wait state. Transfers to a partition's window wait until the partition has answered, which takes a bounded time except for an overlay command during that partition's BIST run, which waits until the run ends and is then carried out on the cleared words.
 
-Top registers. Counters saturate and are cleared by any write. Unlisted bits read 0.
+Top registers. Counters saturate, and a write to a counter clears it. A write that clears a top counter wins over an event in its cycle. An event in the cycle of a write-1-to-clear sets its IRQ_STATUS bit. Unlisted bits of the top and partition registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -221,11 +221,11 @@ Top registers. Counters saturate and are cleared by any write. Unlisted bits rea
      - [0] header dropped, [1] stray done, [2] partition error, [3] TAP BIST start aborted
    * - 0x020
      - DROP_COUNT
-     - RC
+     - RO, write clears
      - [15:0] headers dropped at the top
    * - 0x024
      - STRAY_DONE_COUNT
-     - RC
+     - RO, write clears
      - [15:0] ``done`` messages for a slot bit already clear (internal fault)
    * - 0x028
      - STATUS
@@ -236,7 +236,7 @@ Top registers. Counters saturate and are cleared by any write. Unlisted bits rea
      - 
      - partition registers below
 
-``irq`` is high while any IRQ_STATUS bit and its enable are both set. The reset value of every register is 0, so after reset every header is dropped until the window is enabled.
+``irq`` is high while any IRQ_STATUS bit and its enable are both set. Every register resets to 0 except STAGE0 to STAGE7, so after reset every header is dropped until the window is enabled.
 
 Partition registers (r is the word index):
 
@@ -263,7 +263,7 @@ Partition registers (r is the word index):
    * - 10
      - PART_CONTROL
      - WO
-     - [0] write 1 to resume after BIST
+     - [0] write 1 to resume a held partition; a write in any other state is ignored
    * - 12 to 15
      - BASE_HIGH0 to BASE_HIGH3
      - RW
@@ -281,7 +281,7 @@ Partition registers (r is the word index):
      - RC
      - [15:0] returns with no unreturned copy
 
-Other word indices of a partition window read 0 and ignore writes. A write to OVERLAY_CMD completes on the bus after the overlay word has been written or read, so a header taken at ingress after that transfer completes sees the new word.
+Counters saturate and are cleared when read. A read that clears a partition counter keeps the events of its cycle for the next read. Other word indices of a partition window read 0 and ignore writes. A write to OVERLAY_CMD completes on the bus after the overlay word has been written or read, so a header taken at ingress after that transfer completes sees the new word.
 
 Overlay words
 -------------
@@ -337,7 +337,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. After Test-Logic-
 
 A BIST request crosses to ``clk`` by a request and acknowledge. If the fabric side sees the request while it has not yet seen it low since ``rst_n``, it acknowledges without starting a run and reports the request as aborted. A request made while the previous one is busy is ignored.
 
-When a run is requested, each partition stops taking headers (the block stalls ingress), waits until it holds no header, copy or unreturned slot and has stayed so for 8 cycles, and then tests its 13 RAMs with March C- at speed. During the run and afterwards, the partition still stalls ingress, and its egress ports show no copy. A run leaves every overlay word cleared (no members) and every queue empty. The partition stays held until PART_CONTROL bit 0 is written, so software rewrites the overlay words first. A partition that holds copies whose egress ports are stalled waits until they drain and are returned, and reports waiting until then.
+When a run is requested, each partition stops taking headers (the block stalls ingress), waits until it holds no header, copy or unreturned slot and has stayed so for 8 cycles, and then tests its 13 RAMs with March C- at speed. During the run and afterwards, the partition still stalls ingress, and its egress ports show no copy. A run leaves every overlay word cleared (no members) and every queue empty. The partition stays held until PART_CONTROL bit 0 is written, so software rewrites the overlay words first. A ``bist_start`` while a partition is waiting, running or held is ignored by it, though the TAP request is still answered, so a held partition must be resumed before it can run again. A partition that holds copies whose egress ports are stalled waits until they drain and are returned, and reports waiting until then.
 
 Scan
 ----
@@ -347,9 +347,9 @@ With ``test_mode`` high, every scanned flop is clocked by its phase's ``scan_clk
 Resets
 ------
 
-``rst_n`` resets the block except the TAP. It must stay asserted for at least 16 ``clk`` cycles. It is a system reset: the ingress arbiter's slot pool and the egress link layers must be reset by it too, and it must stay asserted until no return for a copy sent before it can still arrive. After ``rst_n`` every slot is free, every queue and ordering entry is empty, and the overlay words and BASE_HIGH registers keep no defined content (BASE_HIGH resets to 0, overlay words are not reset, so software writes them again).
+``rst_n`` resets the block except the TAP. It must stay asserted for at least 16 ``clk`` cycles. It is a system reset: the ingress arbiter's slot pool, the egress link layers and the AHB-Lite master, whose HRESETn it is, must be reset by it too, and it must stay asserted until no return for a copy sent before it can still arrive. After ``rst_n`` every slot is free, every queue and ordering entry is empty, and the overlay words and BASE_HIGH registers keep no defined content (BASE_HIGH resets to 0, and the overlay words and STAGE0 to STAGE7 are not reset, so software writes them again).
 
-While ``rst_n`` is asserted and for the cycles that the reset synchronizers need after it rises, no port takes a transfer: ``in_ready``, ``eg_valid``, ``free_valid`` and ``ahb_hreadyout`` are low, and ``rel_*`` is ignored. ``in_ready`` and ``ahb_hreadyout`` rise within 8 cycles of the rise of ``rst_n``.
+From the first ``clk`` edge after ``rst_n`` is asserted, and for the cycles that the reset synchronizers need after it rises, no port takes a transfer; a transfer on that first edge is discarded with everything in flight. In those cycles ``in_ready``, ``eg_valid``, ``free_valid`` and ``ahb_hreadyout`` are low, and ``rel_*`` is ignored. ``in_ready`` and ``ahb_hreadyout`` rise within 8 cycles of the rise of ``rst_n``.
 
 ``trst_n`` resets the TAP and its side of the BIST request, asynchronously. It must be asserted for at least one ``tck`` period. A ``trst_n`` during a BIST request starts at most one run. ``rst_n`` during a run stops it, and the overlay words must then be written again.
 
@@ -364,10 +364,10 @@ Where requests meet
      - outcome
    * - overlay write against a header of the same group in flight
      - The header sees either the old or the new word, whole. A header taken after the OVERLAY_CMD write completes sees the new word.
-   * - window or group enable write against headers in flight
-     - A header taken after the write completes is judged by the new value. Earlier headers may be judged by either.
+   * - window, group enable or BASE_HIGH write against headers in flight
+     - A header taken after the write completes is judged by the new value. Earlier headers may be judged by either. Each register is read at its own stage (window T1, group enable T2, overlay word P1, BASE_HIGH P3), so a header taken around several writes can see a newer value of one register with an older value of another, whatever their order on the bus.
    * - return against the queuing of a copy of the same slot and port
-     - The return is a stray, and the copy counts as unreturned.
+     - A return sampled before the edge at which the copy is written into its queue is a stray, and the copy counts as unreturned. A return sampled at that edge or later is the copy's return.
    * - returns of one slot from several ports in one cycle
      - Each clears its own port's copy; the slot is freed once all are back.
    * - header whose slot is still in use

@@ -131,7 +131,7 @@ Each partition has a March C- engine on ``clk`` that tests its 13 RAMs together,
 
 The partition's states are idle, waiting, running and held.
 
-* A ``bist_start`` pulse in idle moves to waiting and raises ``bc_hold``.
+* A ``bist_start`` pulse in idle moves to waiting and raises ``bc_hold``. A ``bist_start`` while a partition is waiting, running or held is ignored by it, though the TAP request is still answered, so a held partition must be resumed before it can run again.
 * Waiting moves to running once the partition has been quiescent for 8 consecutive cycles: FIFO, P1 to P5, queues and output skids empty, no outstanding, active or done-pending bit. The 8 cycles exceed the round trip, so every header launched before the hold reached the top has arrived and been counted.
 * Running ends after the last element. The queue pointers are reset, ``bist_done`` rises and ``bist_fail`` shows the result. The overlay words are left all zero.
 * Held keeps ``bc_hold`` high until PART_CONTROL bit 0 is written. Headers held at T0 to T2 meanwhile are not launched against cleared overlay words.
