@@ -8,6 +8,7 @@ include flow/partition.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/unit.mk
 
 .PHONY: all
 all: partition

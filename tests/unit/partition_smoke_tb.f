@@ -3,6 +3,7 @@
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+rtl/mcx_pkg.sv
 rtl/lib/clock_gate.sv
 rtl/lib/clock_mux.sv
 rtl/lib/overlay_ram.sv
