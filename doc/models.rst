@@ -62,7 +62,7 @@ Pipeline model
 The pipeline model is one partition and the part of the top that it talks to. One rule is one clock edge, and every register moves at once.
 
 * Top: T2 with its slot-busy check and launch, T3, the spine and top copies of ``bc_hold``, this partition's bit of the slot mask and the free-pending bit. T0 and T1 are left out, and the arbiter writes T2 directly whenever it is empty or launching.
-* P0: the six-entry FIFO, written from T3 and popped when P1 is free. A configuration access can take the overlay RAM from a new header at the FIFO head in any edge, but never between the passes of one header.
+* P0: the FIFO (six entries, or eight in the runs with two passes), written from T3 and popped when P1 is free. A configuration access can take the overlay RAM from a new header at the FIFO head in any edge, but never between the passes of one header.
 * P1 to P3: one register each, carrying the header and the ports served by the pass. With ``LANES`` below the port count, members are served in port order over several passes, and non-member entries advance and the active bit is set on the last pass.
 * P4: the ordering check and tail update, read and written in one edge.
 * P5 and the read side: an entry becomes readable one edge after its tail update (the RAM write). A read is issued when the skid pair will have room after this edge's pop, so a port sustains one copy per cycle. The skid pair feeds the link layer on ``eg_ready``.
@@ -90,8 +90,8 @@ The partition sees one ingress port, because entries of different ingress ports 
      - 4 (2 to 4 allowed)
      - one lane per port, and two passes per header as with 2 lanes and 4 ports
    * - FIFO, thresholds, round trip
-     - 6 entries, hold at 2, R = 4
-     - the same
+     - 6 entries, hold at 2, R = 4; with two passes 8 entries, hold at 4, queue hold below 15 free
+     - the same at ``LANES`` = 4, and the figures of two passes below it
      - the thresholds are what the model checks
    * - queue
      - 15 entries, hold below 13 free
@@ -156,7 +156,7 @@ What the models leave out
 Runs
 ----
 
-``make model`` runs ``model/run.sh``, which sets the constants of each run in a copy of the model under ``build/model``, builds the verifier and runs it with a limit of 300 s. A run passes when the model is free of errors, or, for a seeded bug, when the verifier stops on the named property. The figures below are from ``make model`` on 4 threads.
+``make model`` runs ``model/run.sh``, which sets the constants of each run in a copy of the model under ``build/model``, builds the verifier and runs it with a limit of 300 s. A run passes when the model is free of errors, or, for a seeded bug, when the verifier stops on the named property. The figures below are from ``make model`` on 4 threads, those of the two runs with two passes and the FIFO figures of ``LANES`` below 4 from ``model/run.sh pipeline_flow_passes pipeline_fifo_threshold_passes``.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +249,8 @@ Runs
    * - ``pipeline_flow_passes``
      - pipeline
      - no error
-     - 225,440
-     - 5
+     - 320,176
+     - 8
    * - ``pipeline_order``
      - pipeline
      - no error
@@ -281,6 +281,11 @@ Runs
      - fails: FIFO overflow
      - 25,618
      - 0
+   * - ``pipeline_fifo_threshold_passes``
+     - pipeline
+     - fails: FIFO overflow
+     - 22,120
+     - 1
    * - ``pipeline_no_queue_threshold``
      - pipeline
      - fails: queue overflow
@@ -392,6 +397,9 @@ Each seeded bug removes one rule of the design. Each check is seen to fail on at
    * - ``pipeline_fifo_threshold``
      - FIFO hold at 3 instead of 2
      - configuration stalls hold the FIFO head while four headers arrive after the hold rises
+   * - ``pipeline_fifo_threshold_passes``
+     - with two passes, FIFO hold at 5 instead of 4 in 8 entries
+     - the same, with the head's passes held by configuration
    * - ``pipeline_no_queue_threshold``
      - no queue hold
      - with ``eg_ready`` low the queue fills from the FIFO

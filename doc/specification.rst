@@ -93,7 +93,7 @@ Partition pipeline
 ------------------
 
 Input FIFO (P0)
-   Six entries. It takes every header that arrives, since the top only stops launching after the round trip. It is the only stall point: P1 to P5 never stall. It pops when P1 is free, that is, when configuration does not own the overlay RAM in that cycle and, with ``LANES`` below 4, the head's last pass is issued.
+   Six entries with ``LANES`` = 4 and eight with fewer lanes (see Flow control). It takes every header that arrives, since the top only stops launching after the round trip. It is the only stall point: P1 to P5 never stall. It pops when P1 is free, that is, when configuration does not own the overlay RAM in that cycle and, with ``LANES`` below 4, the head's last pass is issued.
 
 Overlay RAM (P1, P2)
    One ``fakeram7_64x256`` word per group, laid out as in the interface document. Configuration reads and writes whole words through a 256-bit staging register, since the RAM has no write mask. A configuration access takes the RAM for one cycle and has priority over a new header at the FIFO head, a sequence-only header included, but not over the later passes of a header when ``LANES`` is below 4, so every pass of a header reads the same word. Sequence-only headers do not read the RAM, because the overlay words are undefined after reset. P2 registers the word and checks each port's 64-bit parity. A port whose field fails is handled as a non-member and counted.
@@ -112,8 +112,32 @@ Flow control
 
 A partition raises ``bc_hold``, a flop, when it cannot take every header that may still arrive. The round trip R counts the headers that can reach P0 after the ``bc_hold`` flop rises at edge h. The hold is registered at the spine (edge h+1) and in the top (edge h+2), and T2 sees it in the cycle before edge h+3. Headers written into the FIFO at edges h to h+3 were launched before that, so R = 4.
 
-* FIFO: 6 entries, so ``bc_hold`` is raised while the FIFO holds 2 or more (6 - R).
-* Queues: a header not yet counted in a queue can be in P1 to P3 (3), or in the FIFO and in flight together (at most 6, since the FIFO threshold bounds them). The pipeline model passes with a threshold of 9 free entries and overflows a queue at 8. ``bc_hold`` is raised while any queue has fewer than 13 free entries, which leaves 4 entries of margin.
+The FIFO's threshold H (``bc_hold`` is raised while it holds H headers or more) and its depth D follow from R and the passes of one header, P = ceil(4 / ``LANES``):
+
+* Overflow. The flop rises at edge h when the FIFO held H headers in the cycle before edge h, and it held H - 1 a cycle earlier, since one header at most is written per edge. Up to R more are written at edges h to h+3 while configuration can own the overlay RAM and nothing pops, so D = H + R.
+* Rate with more than one pass. Headers then arrive faster than P1 takes them, so the hold rises and falls all the time, and P1 must not idle while it is low again. The flop falls at edge h when the FIFO held H - 1 headers in the cycle before, the oldest of them with no pass issued, and the first header launched after the fall is written at edge h+4. P1 needs a pass in each of the R + 1 cycles that end at edges h to h+4, so (H - 1) x P >= R + 1, and H = 1 + ceil((R + 1) / P).
+* One pass (``LANES`` = 4). Headers leave as fast as they arrive, and the FIFO fills only while configuration owns the RAM, so H = 2 keeps it small.
+* Queues: a header not yet counted in a queue can be in P1 to P3 (3), or in the FIFO and in flight together (at most D, since the FIFO threshold bounds them). With D = 6 the pipeline model passes with a threshold of 9 free entries and overflows a queue at 8. ``bc_hold`` is raised while any queue has fewer than D + 3 + R free entries, which leaves R entries of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - passes P
+     - FIFO threshold H
+     - FIFO depth D
+     - queue threshold, free entries
+   * - 4
+     - 1
+     - 2
+     - 6
+     - 13
+   * - 2 and 3
+     - 2
+     - 4
+     - 8
+     - 15
+
 * The top's registered copies of ``bc_hold`` reset to 1, so that no header is launched before a partition has left reset and lowered its own hold.
 * ``bc_hold`` is also high while the partition is in reset and whenever its BIST state is not idle.
 
@@ -147,7 +171,9 @@ The TAP runs on ``tck`` with an asynchronous ``trst_n``, and is outside the scan
 * Request high and not armed: acknowledge raised, no run, aborted flag set.
 * Request low: acknowledge lowered, armed set.
 
-A request raised across a ``rst_n`` is therefore answered, and the next request works without ``trst_n``. BIST status bits are levels that change only at the end of a run, and each crosses to ``tck`` through its own synchronizer.
+A request raised across a ``rst_n`` is therefore answered, and the next request works without ``trst_n``.
+
+A partition's done and fail bits change on one ``clk`` edge, at the end of a run or in reset, and each crosses to ``tck`` through its own two-flop synchronizer. The paths bound their arrivals only to within 1 ns, and a first stage can resolve either way when its input changes in its aperture, so the two synchronizer outputs can differ for one ``tck`` cycle. The TAP therefore keeps a copy of each pair from the previous ``tck`` cycle and takes the pair into BIST_STATUS only when it reads the same in two cycles running. A capture that reads a done bit of 1 then always reads that run's fail bit, and a change reaches BIST_STATUS four ``tck`` edges after the synchronizers' first stages take it.
 
 Scan and clocks
 ---------------

@@ -13,6 +13,9 @@ order="ORDER_TRACKING=true SLOT_TRACKING=false BIST_ENABLED=false STRAYS=false E
 slots="ORDER_TRACKING=false SLOT_TRACKING=true BIST_ENABLED=false"
 bist="ORDER_TRACKING=false SLOT_TRACKING=true BIST_ENABLED=true UNTRACKED_COPIES=false SOURCE_LIMIT=3"
 
+# Two passes a header, with the FIFO and queue figures of LANES below 4 (specification, Flow control).
+passes="LANES=1 FIFO_DEPTH=8 FIFO_HOLD=4 QUEUE_DEPTH=17 QUEUE_HOLD_FREE=15"
+
 # RUNS
 # name|model|expected result (pass, or the message of the property that must fail)|constants|rumur options
 runs=(
@@ -33,13 +36,14 @@ runs=(
   "protocol_no_empty_done|mcx_protocol|every slot can be freed|STRAYS=false RESETS=false BUG_NO_DONE_WITHOUT_MEMBERS=true|--deadlock-detection off"
 
   "pipeline_flow|mcx_pipeline|pass|$flow|"
-  "pipeline_flow_passes|mcx_pipeline|pass|$flow LANES=1|"
+  "pipeline_flow_passes|mcx_pipeline|pass|$flow $passes|"
   "pipeline_order|mcx_pipeline|pass|$order SOURCE_LIMIT=4|"
   "pipeline_order_passes|mcx_pipeline|pass|$order LANES=1 SOURCE_LIMIT=4|"
   "pipeline_slots|mcx_pipeline|pass|$slots SOURCE_LIMIT=3 EGRESS_STALLS=false|"
   "pipeline_slots_stalled|mcx_pipeline|pass|$slots UNTRACKED_COPIES=false|"
   "pipeline_bist|mcx_pipeline|pass|$bist|"
   "pipeline_fifo_threshold|mcx_pipeline|FIFO overflow|$flow FIFO_HOLD=3|"
+  "pipeline_fifo_threshold_passes|mcx_pipeline|FIFO overflow|$flow $passes FIFO_HOLD=5|"
   "pipeline_no_queue_threshold|mcx_pipeline|queue overflow|$flow QUEUE_HOLD_FREE=0|"
   "pipeline_read_unwritten|mcx_pipeline|queue read before its RAM write|$flow BUG_READ_UNWRITTEN=true|"
   "pipeline_stale_table_read|mcx_pipeline|back-to-back copies miss the table update|$order SOURCE_LIMIT=4 BUG_P4_STALE_READ=true|"

@@ -50,7 +50,7 @@ module mcx_partition
 
   logic [ENTRY_W-1:0]     head_data;
   logic                   head_valid;
-  logic [2:0]             fifo_count;
+  logic [FIFO_COUNT_W-1:0] fifo_count;
   logic                   pop;
 
   logic                   config_request;

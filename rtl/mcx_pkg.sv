@@ -40,10 +40,16 @@ package mcx_pkg;
   parameter int OVL_BASE_MSB = 62;
   parameter int OVL_PARITY = 63;
 
+  // PASSES OF ONE HEADER THROUGH THE LANES
+  parameter int PASSES = (LOCAL_PORTS + LANES - 1) / LANES;
+
   // FLOW CONTROL
-  parameter int FIFO_DEPTH = 6;
+  // With several passes a header, the hold falls while the FIFO still has passes for a round trip.
   parameter int ROUND_TRIP = 4;
-  parameter int FIFO_HOLD = FIFO_DEPTH - ROUND_TRIP;
+  parameter int FIFO_HOLD = (PASSES == 1) ? 2 : 1 + (ROUND_TRIP + PASSES) / PASSES;
+  parameter int FIFO_DEPTH = FIFO_HOLD + ROUND_TRIP;
+  parameter int FIFO_COUNT_W = $clog2(FIFO_DEPTH + 1);
+  parameter int FIFO_POINTER_W = $clog2(FIFO_DEPTH);
   parameter int QUEUE_DEPTH = 64;
   parameter int QUEUE_HOLD = FIFO_DEPTH + 3 + ROUND_TRIP;
   parameter int QUIET_CYCLES = 8;
@@ -65,8 +71,5 @@ package mcx_pkg;
   parameter logic [1:0] BIST_WAITING = 2'd1;
   parameter logic [1:0] BIST_RUNNING = 2'd2;
   parameter logic [1:0] BIST_HELD = 2'd3;
-
-  // PASSES OF ONE HEADER THROUGH THE LANES
-  parameter int PASSES = (LOCAL_PORTS + LANES - 1) / LANES;
 
 endpackage

@@ -82,9 +82,15 @@ reason = "the TAP's BIST request, a four-phase level on tck, crosses to clk thro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_request.acknowledge", "u_bist_request.aborted", "u_spine.bist_done", "u_spine.bist_fail"]
-to = ["u_tap.u_acknowledge_sync.stage_q", "u_tap.u_aborted_sync.stage_q", "u_tap.g_status[*].u_done_sync.stage_q", "u_tap.g_status[*].u_fail_sync.stage_q"]
-reason = "the acknowledge, the aborted flag and each partition's BIST status are levels on clk, each crossing to tck through its own two-flop synchronizer"
+from = ["u_bist_request.acknowledge", "u_bist_request.aborted"]
+to = ["u_tap.u_acknowledge_sync.stage_q", "u_tap.u_aborted_sync.stage_q"]
+reason = "the acknowledge and the aborted flag are levels on clk, each crossing to tck through its own two-flop synchronizer; the aborted flag is read only once busy, which the acknowledge holds high until after the flag has settled, has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.bist_done", "u_spine.bist_fail"]
+to = ["u_tap.g_status[*].u_done_sync.stage_q", "u_tap.g_status[*].u_fail_sync.stage_q"]
+reason = "each partition's done and fail bits change on one clk edge and reach tck through two-flop synchronizers of their own, whose outputs can differ for one tck cycle since the paths bound the arrivals only to within 1 ns; BIST_STATUS takes the pair only after it has read the same for two tck cycles, so a capture that reads done 1 reads that run's fail"
 
 [[crossing]]
 scheme = "static"

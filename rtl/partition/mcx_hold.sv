@@ -4,7 +4,7 @@ module mcx_hold
 (
   input  logic                   clk,
   input  logic                   reset,
-  input  logic [2:0]             fifo_count,
+  input  logic [FIFO_COUNT_W-1:0] fifo_count,
   input  logic [LOCAL_PORTS-1:0] queue_low_space,
   input  logic [1:0]             bist_state,
   input  logic                   pipeline_busy,
@@ -17,10 +17,10 @@ module mcx_hold
   logic hold_q;
 
   always_ff @(posedge clk) begin
-    hold_q <= reset || (bist_state != BIST_IDLE) || (fifo_count >= 3'(FIFO_HOLD)) || (|queue_low_space);
+    hold_q <= reset || (bist_state != BIST_IDLE) || (fifo_count >= FIFO_COUNT_W'(FIFO_HOLD)) || (|queue_low_space);
   end
 
   assign bc_hold = hold_q;
-  assign quiet = (fifo_count == 3'd0) && !pipeline_busy && (&queue_empty) && slots_empty;
+  assign quiet = (fifo_count == '0) && !pipeline_busy && (&queue_empty) && slots_empty;
 
 endmodule

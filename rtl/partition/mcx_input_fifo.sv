@@ -1,4 +1,4 @@
-// Six-entry input FIFO that captures every broadcast header from the spine.
+// Input FIFO that captures every broadcast header from the spine.
 module mcx_input_fifo
   import mcx_pkg::*;
 #(
@@ -12,19 +12,19 @@ module mcx_input_fifo
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic [2:0]       count
+  output logic [FIFO_COUNT_W-1:0] count
 );
 
-  logic [2:0]       write_pointer_q;
-  logic [2:0]       read_pointer_q;
-  logic [2:0]       count_q;
+  logic [FIFO_POINTER_W-1:0] write_pointer_q;
+  logic [FIFO_POINTER_W-1:0] read_pointer_q;
+  logic [FIFO_COUNT_W-1:0]   count_q;
   logic [FIFO_DEPTH-1:0] entry_write;
   logic [FIFO_DEPTH-1:0] entry_clk;
   logic [WIDTH-1:0] entry_q [FIFO_DEPTH];
 
   // ENTRIES
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : gen_entry
-    assign entry_write[i] = push && (write_pointer_q == 3'(i));
+    assign entry_write[i] = push && (write_pointer_q == FIFO_POINTER_W'(i));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -50,29 +50,29 @@ module mcx_input_fifo
       count_q <= '0;
     end else begin
       if (push) begin
-        write_pointer_q <= (write_pointer_q == 3'(FIFO_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
+        write_pointer_q <= (write_pointer_q == FIFO_POINTER_W'(FIFO_DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
       end
       if (pop) begin
-        read_pointer_q <= (read_pointer_q == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
+        read_pointer_q <= (read_pointer_q == FIFO_POINTER_W'(FIFO_DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
-      count_q <= count_q + 3'(push) - 3'(pop);
+      count_q <= count_q + FIFO_COUNT_W'(push) - FIFO_COUNT_W'(pop);
     end
   end
 
   // HEAD SELECT
-  // An and-or select over the six entries, so that the unused pointer codes read zero and not an x.
+  // An and-or select over the entries, so that the unused pointer codes read zero and not an x.
   always_comb begin
     head_data = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      head_data = head_data | ({WIDTH{read_pointer_q == 3'(i)}} & entry_q[i]);
+      head_data = head_data | ({WIDTH{read_pointer_q == FIFO_POINTER_W'(i)}} & entry_q[i]);
     end
   end
 
-  assign head_valid = (count_q != 3'd0);
+  assign head_valid = (count_q != '0);
   assign count = count_q;
 
   // CHECKS
-  overflow_check : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count_q == 3'(FIFO_DEPTH)));
-  underflow_check : assert property (@(posedge clk) disable iff (reset) !(pop && count_q == 3'd0));
+  overflow_check : assert property (@(posedge clk) disable iff (reset) !(push && !pop && count_q == FIFO_COUNT_W'(FIFO_DEPTH)));
+  underflow_check : assert property (@(posedge clk) disable iff (reset) !(pop && count_q == '0));
 
 endmodule

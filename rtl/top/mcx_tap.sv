@@ -95,8 +95,6 @@ module mcx_tap
 
   // STATUS SYNCHRONIZERS
   logic                  acknowledge_sync;
-  logic [PARTITIONS-1:0] done_sync;
-  logic [PARTITIONS-1:0] fail_sync;
   logic                  aborted_sync;
   logic                  busy;
 
@@ -112,18 +110,38 @@ module mcx_tap
     .data_out (aborted_sync)
   );
 
+  // Done and fail change on one clk edge but may leave their synchronizers a tck cycle apart, so
+  // the pair is taken into the status only after it has read the same for two tck cycles.
+  logic [PARTITIONS-1:0] done_status;
+  logic [PARTITIONS-1:0] fail_status;
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_status
+    logic       done_sync;
+    logic       fail_sync;
+    logic [1:0] seen_q;
+    logic [1:0] status_q;
+
     synchronizer #(.STAGES(2)) u_done_sync (
       .clk      (tck),
       .data_in  (bist_done[p]),
-      .data_out (done_sync[p])
+      .data_out (done_sync)
     );
 
     synchronizer #(.STAGES(2)) u_fail_sync (
       .clk      (tck),
       .data_in  (bist_fail[p]),
-      .data_out (fail_sync[p])
+      .data_out (fail_sync)
     );
+
+    always_ff @(posedge tck) begin
+      seen_q <= {fail_sync, done_sync};
+      if (seen_q == {fail_sync, done_sync}) begin
+        status_q <= seen_q;
+      end
+    end
+
+    assign done_status[p] = status_q[0];
+    assign fail_status[p] = status_q[1];
   end
 
   assign busy = request | acknowledge_sync;
@@ -151,7 +169,7 @@ module mcx_tap
     if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE: dr_shift <= IDCODE_VALUE;
-        BIST_STATUS: dr_shift <= {14'd0, aborted_sync, busy, fail_sync, done_sync};
+        BIST_STATUS: dr_shift <= {14'd0, aborted_sync, busy, fail_status, done_status};
         default: dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin
