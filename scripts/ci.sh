@@ -37,8 +37,9 @@ signoff_early() {
 }
 
 # FUNCTION
-step top-function signoff_only signoff/mcx_top.toml lock,design,bench,mutants build/ci/signoff-top
-step partition-function signoff_only signoff/mcx_partition.toml lock,design,bench,mutants build/ci/signoff-partition
+step top-function signoff_only signoff/mcx_top.toml lock,design,bench,mutants,coverage build/ci/signoff-top
+step partition-function signoff_only signoff/mcx_partition.toml lock,design,bench,mutants,coverage build/ci/signoff-partition
+step unit-tests make unit-tests
 
 # PARTITION FLOW THROUGH PLACEMENT AND HOLD REPAIR
 step partition-flow make ci-partition THREADS=4
