@@ -168,11 +168,14 @@ gate-bench-bad: $(CELL_MODELS)
 # bench writes the switching activity of one partition (the workload's partition 0, as the top's RTL
 # runs over the partition's netlist) and of the top's own cells, and an OpenROAD session a corner
 # reads each level's final DEF with its parasitics at that corner (the hand-off's), the mode's
-# constraints and that activity. The functional workload is test=workload over its whole run; shift
+# constraints and that activity. The functional workload is test=workload over its 600 measured
+# cycles, as the difference of two runs that start their activity at the window's two ends; shift
 # is test=shift from the bench's shift start on. The RAMs are the requirement's figures per instance,
 # the same at every corner (specification, Power and IR drop).
 POWER := $(CHECKS)/power
 POWER_SHIFT_FROM_NS := 66
+POWER_WORKLOAD_FROM_NS := 1068
+POWER_WORKLOAD_TO_NS := 1668
 POWER_RAM_MW := func:fakeram7_64x256:3.5 func:fakeregfile_64x64:2.0 shift:fakeram7_64x256:0.2 shift:fakeregfile_64x64:0.2
 POWER_CORNERS := SS TT FF
 POWER_PARTITIONS := 8
@@ -193,14 +196,23 @@ power-corners: $(CELL_MODELS) $(POWER_SPEF)
 	$(GATE_BENCH) prepare --design designs/$(TOP_TOP).json --out $(POWER)/top $(GATE_TOP_FILES) > /dev/null
 	for level in partition top; do \
 	  if [ $$level = partition ]; then scope=mcx_tb.dut.u_partition0; else scope=mcx_tb.dut; fi; \
-	  for entry in func:workload:0 shift:shift:$$(( $(POWER_SHIFT_FROM_NS) * 1000 )); do \
-	    mode=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; from=$${rest#*:}; \
+	  for entry in func:workload:$(POWER_WORKLOAD_FROM_NS):$(POWER_WORKLOAD_TO_NS) shift:shift:$(POWER_SHIFT_FROM_NS):; do \
+	    mode=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; rest=$${rest#*:}; from=$${rest%%:*}; to=$${rest#*:}; \
 	    run=$$(dirname $$(grep -lx "+test=$$test" $(POWER)/$$level/run*/plusargs.txt | head -1)); \
-	    $(call simulate_activity,$$run/files.f,mcx_tb,$$run/simulation.log,$(POWER)/$$level/$$mode.saif,$$scope,$$from); \
+	    $(call simulate_activity,$$run/files.f,mcx_tb,$$run/simulation.log,$(POWER)/$$level/$$mode.saif,$$scope,$$(( from * 1000 ))); \
 	    tail -1 $$run/simulation.log | grep -qx 'BENCH PASS'; \
-	    python3 scripts/saif_nets.py $(POWER)/$$level/$$mode.saif --scope $$(echo $$scope | tr . /) \
+	    minus=""; \
+	    if [ -n "$$to" ]; then \
+	      $(call simulate_activity,$$run/files.f,mcx_tb,$$run/simulation_end.log,$(POWER)/$$level/$$mode.end.saif,$$scope,$$(( to * 1000 ))); \
+	      tail -1 $$run/simulation_end.log | grep -qx 'BENCH PASS'; \
+	      minus="--minus $(POWER)/$$level/$$mode.end.saif"; \
+	    fi; \
+	    python3 scripts/saif_nets.py $(POWER)/$$level/$$mode.saif --scope $$(echo $$scope | tr . /) $$minus \
 	      --out $(POWER)/$$level/$$mode.nets; \
 	  done; \
+	  workload_log=$$(dirname $$(grep -lx "+test=workload" $(POWER)/$$level/run*/plusargs.txt | head -1))/simulation.log; \
+	  grep -qx 'FIGURE workload_start_ns $(POWER_WORKLOAD_FROM_NS)' $$workload_log; \
+	  grep -qx 'FIGURE workload_end_ns $(POWER_WORKLOAD_TO_NS)' $$workload_log; \
 	  grep -qx 'FIGURE shift_start_ns $(POWER_SHIFT_FROM_NS)' \
 	    $$(dirname $$(grep -lx "+test=shift" $(POWER)/$$level/run*/plusargs.txt | head -1))/simulation.log; \
 	done
@@ -216,8 +228,9 @@ power-corners: $(CELL_MODELS) $(POWER_SPEF)
 	    $$(grep -c '^ *$(word 2,$(subst :, ,$(entry))) ' $(PARTITION_FINAL).v) $(word 3,$(subst :, ,$(entry)))) \
 	  --out $(POWER)/power_corners.txt
 
-# The partition's functional activity less its first net must stop the session, and a report
-# without its Macro line must stop the summary.
+# The partition's functional activity less its first net must stop the session, a report without
+# its Macro line must stop the summary, and a window whose later start is given as the earlier one
+# must stop the activity table.
 power-corners-bad:
 	ls $(POWER)/partition/func.nets $(POWER)/partition_func_TT.power.rpt > /dev/null
 	rm -rf $(POWER)/bad && mkdir -p $(POWER)/bad
@@ -228,7 +241,10 @@ power-corners-bad:
 	! python3 scripts/power_corners.py --partitions 8 --report partition func TT $(POWER)/bad/report.rpt \
 	  --out $(POWER)/bad/power.txt 2> $(POWER)/bad/summary.log
 	grep -q 'no Macro line' $(POWER)/bad/summary.log
-	@echo "the missing net activity and the report without its Macro line fail as they should"
+	! python3 scripts/saif_nets.py $(POWER)/partition/func.end.saif --scope mcx_tb/dut/u_partition0 \
+	  --minus $(POWER)/partition/func.saif --out $(POWER)/bad/swapped.nets 2> $(POWER)/bad/swapped.log
+	grep -q 'is not below' $(POWER)/bad/swapped.log
+	@echo "the missing net activity, the report without its Macro line and the window taken the wrong way round fail as they should"
 
 # FLAT TIMING
 # Both levels' final netlists, the top linked over the partition's, with the top's parasitics and the
