@@ -1,7 +1,7 @@
 Design review
 =============
 
-DR1 to DR10 come from the design review of the plan, made before any design work from the requirements and the plan alone. It looked for three kinds of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reports only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5, and the pipeline model added M1. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
+DR1 to DR10 come from the design review of the plan, made before any design work from the requirements and the plan alone. It looked for three kinds of failure (ordinary operation, limits and mode changes, budgets), worked concrete cases through the plan and reports only faults that a case showed. A second review of the plan added R1 to R4. The specification's own review, made while it was written, added S1 to S5, and the pipeline model added M1. F1 and F2 were found after the RTL freeze and were fixed in the RTL and the specification. Every fault below was fixed in the specification before the RTL was written, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,13 @@ DR1 to DR10 come from the design review of the plan, made before any design work
      - low
      - Found after the RTL was written. The specification now derives the threshold from P1 to P3 (3) and the FIFO and flight together (6), and the RTL keeps 13.
      - ``make model`` (``pipeline_no_queue_threshold``); thresholds 8 and 9 run with ``model/run.sh --variant``
+   * - F1
+     - Partition 3's overlay RAM fails March C-. Done and fail are set on one ``clk`` edge and cross to ``tck`` through two synchronizers, whose inputs can arrive up to 1 ns apart. A ``tck`` edge between the arrivals takes done 1 and fail 0, and a Capture-DR of BIST_STATUS in the next ``tck`` cycle reads done 1 with fail 0, so the tester passes the failing RAM.
+     - high
+     - The TAP takes each partition's pair into BIST_STATUS only after it has read the same for two ``tck`` cycles (specification, TAP and its crossing).
+     - unit test ``tap_status_tb`` (done and fail changed picoseconds apart on either side of a ``tck`` edge, rising and falling, captured in each following cycle)
+   * - F2
+     - At ``LANES`` = 2, a stream of headers with 3 or 4 members in every partition is taken at 0.389 a cycle, not 0.5. With two passes a header, ``bc_hold`` fell when one header was left in the FIFO, two cycles of work, and the next header arrived a round trip later.
+     - medium
+     - The FIFO's threshold and depth follow from the passes of a header: 4 and 8 below ``LANES`` = 4, and 2 and 6 at ``LANES`` = 4 (specification, Flow control).
+     - unit test ``lanes_rate_tb`` at ``LANES`` = 2 (3 and 4 members, full rate and a 45% offer); ``make model`` (``pipeline_flow_passes``, ``pipeline_fifo_threshold_passes``)

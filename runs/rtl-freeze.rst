@@ -36,5 +36,17 @@ Changes after the freeze
   slave now registers address and size as they come and decodes them in the data phase, with the
   same cycle behaviour at its ports. The top then synthesized to 14,418 cells (run top-10); the
   bench, coverage (99.7% and 99.4%) and the top's mutants (30 of 30, 20 of 20) pass on it.
-* The partition's RTL has not changed. Its outline was set again in run partition-09, from run
-  partition-08's final area at 54%: 182.52 x 91.26 um.
+* The partition's RTL did not change before release 1.1. Its outline was set again in run
+  partition-09, from run partition-08's final area at 54%: 182.52 x 91.26 um.
+* TAP BIST status (commit ff5b52a), for a failing test: a partition's done and fail bits change on
+  one clk edge, but their two synchronizers on tck could resolve a cycle apart, so a capture of
+  BIST_STATUS could read done 1 with fail 0 after a failing run. The TAP now takes each pair into
+  the register only after it has read the same for two tck cycles (design review, F1). The unit test
+  tap_status_tb failed on 10 of 360 captures before the change and passes after it. The change adds
+  four flops a partition to the TAP, which is outside the scan chains.
+* Input FIFO below ``LANES`` = 4 (commit ff5b52a), for a failing test: with two passes a header, the
+  hold fell with one header left and the FIFO ran dry for part of each round trip, so ``LANES`` = 2
+  took 0.389 headers a cycle with 3 or 4 members in a partition, not 0.5 (design review, F2). The
+  threshold and depth now follow from the passes (4 and 8 entries below ``LANES`` = 4), and the unit
+  test lanes_rate_tb measures 0.499. At ``LANES`` = 4 the parameters keep their values and the
+  partition's synthesized netlist is the same file as before the change, so its layout is unchanged.
