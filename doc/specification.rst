@@ -141,7 +141,7 @@ The FIFO's threshold H (``bc_hold`` is raised while it holds H headers or more) 
 * The top's registered copies of ``bc_hold`` reset to 1, so that no header is launched before a partition has left reset and lowered its own hold.
 * ``bc_hold`` is also high while the partition is in reset and whenever its BIST state is not idle.
 
-With ``LANES`` = 4 and ``eg_ready`` high, the FIFO holds at most one header and the queues at most a few copies, so neither threshold is reached and the block sustains one header per cycle in and up to 32 copies per cycle out.
+With ``LANES`` = 4 and ``eg_ready`` high, the FIFO holds at most one header and the queues at most a few copies, so neither threshold is reached and the block sustains one header per cycle in and up to 32 copies per cycle out. With ``LANES`` = 2 and three or four members in a partition, P1 issues a pass in every cycle and the block takes one header every two cycles.
 
 Configuration path
 ------------------
