@@ -137,10 +137,10 @@ gate-bench-partition: $(CELL_MODELS)
 	$(call gate_bench,$(GATE)/partition,$(GATE_PARTITION_FILES),the top's RTL over the partition's final netlist)
 
 # Two copies of the top's final netlist: one with the output buffer of eg_data[5] turned into an
-# inverter, which the workload run must fail on, and one with tdo's last buffer turned into an
-# inverter, which the TAP and BIST run must fail on at IDCODE.
+# inverter, which the workload run must fail on, and one with tdo's last buffer (a plain or a hold
+# buffer) turned into an inverter, which the TAP and BIST run must fail on at IDCODE.
 GATE_BAD := $(GATE)/bad
-GATE_SWAP = perl -0pe 's/\bBUF(x\d+)_ASAP7_75t_(\w+)(\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\($(1)\)\))/INV$$1_ASAP7_75t_$$2$$3/'
+GATE_SWAP = perl -0pe 's{\b(?:BUF(x\d+)|HB\dxp67)_ASAP7_75t_(\w+)(\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\($(1)\)\))}{"INV" . ($$1 // "xp67") . "_ASAP7_75t_$$2$$3"}e'
 
 gate-bench-bad: $(CELL_MODELS)
 	rm -rf $(GATE_BAD)
