@@ -49,10 +49,12 @@ report_scenes
 # REPAIR ON THE ROUTED DATABASE
 # Whatever setup, hold or limit still fails on extracted wires is repaired here, with the hold margin
 # that sign-off's extraction needs; each round is routed again and kept only if it gains. Slew keeps
-# 2% of its limit in hand, since one pin of run top-04 ended 0.1% over it at sign-off.
+# 2% of its limit in hand, since one pin of run top-04 ended 0.1% over it at sign-off. Hold is padded
+# only where an end misses the margin: with the ends near it padded too, one end 0.1 ps short of it
+# took 2,773 hold buffers on scan inputs for 0.4 ps.
 set_opt_config -keep_port_buffers 1
 repair_on_routes $routed_hold_margin {-case_ports -slew_margin 2} [list -ext_model_file $platform/rcx_patterns.rules] \
-  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+  [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] missed
 global_connect
 check_placement -verbose
 

@@ -102,7 +102,7 @@ report_scenes
 if {$serial} {
   set_opt_config -keep_port_buffers 1
   repair_on_routes $routed_hold_margin {-case_ports -slew_margin 2} [list -ext_model_file $platform/rcx_patterns.rules] \
-    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] missed
   global_connect
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   report_scenes
@@ -317,6 +317,38 @@ foreach inst [partitions] {
   puts [format "flavour clock %s: %s; %d swaps; into %.1f ps, out %.1f ps" [$inst getName] $start $moves $into $out]
 }
 puts "flavour: [trim_paths_by_flavour $flavour_setup_goal] cells on paths under $flavour_setup_goal ps swapped"
+
+# TEST CONTROL TREES
+# Both sign-off modes hold scan_en and test_mode by case analysis, so no path through their trees is
+# timed, but every pin is held to the slew limit. The repairs size some of the trees' buffers down
+# to the kit's delay cells, which in run top-15 left 47 scan-enable pins at up to 0.43 ns at SS
+# against the 0.32 ns limit. Each delay cell on these trees becomes a BUFx2 of its flavour, and the
+# ECO places and routes it again.
+set control_buffers 0
+set touched {}
+begin_eco
+foreach port {scan_en test_mode} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> cell flavour]} continue
+      set out [$inst findITerm Y]
+      if {[$out getNet] eq "NULL"} continue
+      lappend nets [$out getNet]
+      if {![string match HB* $cell]} continue
+      $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$flavour]
+      $inst setPlacementStatus PLACED
+      lappend touched [$net getName] [[$out getNet] getName]
+      incr control_buffers
+    }
+  }
+}
+finish_eco $touched $build/13_control_route_drc.rpt
+puts "test control trees: $control_buffers delay cells made buffers"
 
 report_scenes
 
