@@ -21,7 +21,7 @@ mcx_partition,hold_slack_ns,0.009316
 mcx_partition,max_delays_ns,11
 mcx_partition,outline_aspect,2
 mcx_partition,period_ns,1
-mcx_partition,power_mw,33.4681
+mcx_partition,power_mw,39.041
 mcx_partition,setup_slack_ns,0.020251
 mcx_partition,synth_cells,19222
 mcx_partition,timed_endpoints,29505
@@ -66,19 +66,19 @@ mcx_top,bench_reissued,32
 mcx_top,bench_shift_end_ns,3066
 mcx_top,bench_shift_start_ns,66
 mcx_top,bench_strays,1393
-mcx_top,cell_area_um2,3881.49
+mcx_top,cell_area_um2,3778.63
 mcx_top,core_area_um2,153463
 mcx_top,die_area_um2,154294
 mcx_top,excepted_endpoints,13292
 mcx_top,exceptions,16
-mcx_top,hold_slack_ns,0.004564
+mcx_top,hold_slack_ns,0.000613
 mcx_top,max_delays_ns,11
 mcx_top,period_ns,1
-mcx_top,power_mw,275.787
-mcx_top,setup_slack_ns,0.006974
-mcx_top,synth_cells,14418
+mcx_top,power_mw,325.897
+mcx_top,setup_slack_ns,0.000221
+mcx_top,synth_cells,14514
 mcx_top,timed_endpoints,24183
-mcx_top,wire_length_um,530401
+mcx_top,wire_length_um,530869
 mcx_top-shift,bench_collisions,321
 mcx_top-shift,bench_copy_rate,32
 mcx_top-shift,bench_crossing_aborted,6
@@ -92,16 +92,16 @@ mcx_top-shift,bench_reissued,32
 mcx_top-shift,bench_shift_end_ns,3066
 mcx_top-shift,bench_shift_start_ns,66
 mcx_top-shift,bench_strays,1393
-mcx_top-shift,cell_area_um2,3881.49
+mcx_top-shift,cell_area_um2,3778.63
 mcx_top-shift,core_area_um2,153463
 mcx_top-shift,die_area_um2,154294
 mcx_top-shift,excepted_endpoints,13292
 mcx_top-shift,exceptions,16
-mcx_top-shift,hold_slack_ns,0.004564
+mcx_top-shift,hold_slack_ns,0.000613
 mcx_top-shift,max_delays_ns,11
 mcx_top-shift,period_ns,1
 mcx_top-shift,power_mw,53.0729
-mcx_top-shift,setup_slack_ns,0.006974
-mcx_top-shift,synth_cells,14418
+mcx_top-shift,setup_slack_ns,0.000221
+mcx_top-shift,synth_cells,14514
 mcx_top-shift,timed_endpoints,24183
-mcx_top-shift,wire_length_um,530401
+mcx_top-shift,wire_length_um,530869
