@@ -12,6 +12,8 @@ mcx_partition,bench_reissued,32
 mcx_partition,bench_shift_end_ns,3066
 mcx_partition,bench_shift_start_ns,66
 mcx_partition,bench_strays,1393
+mcx_partition,bench_workload_end_ns,1668
+mcx_partition,bench_workload_start_ns,1068
 mcx_partition,cell_area_um2,4315.61
 mcx_partition,core_area_um2,16362.3
 mcx_partition,die_area_um2,16656.8
@@ -39,6 +41,8 @@ mcx_partition-shift,bench_reissued,32
 mcx_partition-shift,bench_shift_end_ns,3066
 mcx_partition-shift,bench_shift_start_ns,66
 mcx_partition-shift,bench_strays,1393
+mcx_partition-shift,bench_workload_end_ns,1668
+mcx_partition-shift,bench_workload_start_ns,1068
 mcx_partition-shift,cell_area_um2,4315.61
 mcx_partition-shift,core_area_um2,16362.3
 mcx_partition-shift,die_area_um2,16656.8
@@ -66,6 +70,8 @@ mcx_top,bench_reissued,32
 mcx_top,bench_shift_end_ns,3066
 mcx_top,bench_shift_start_ns,66
 mcx_top,bench_strays,1393
+mcx_top,bench_workload_end_ns,1668
+mcx_top,bench_workload_start_ns,1068
 mcx_top,cell_area_um2,3778.63
 mcx_top,core_area_um2,153463
 mcx_top,die_area_um2,154294
@@ -92,6 +98,8 @@ mcx_top-shift,bench_reissued,32
 mcx_top-shift,bench_shift_end_ns,3066
 mcx_top-shift,bench_shift_start_ns,66
 mcx_top-shift,bench_strays,1393
+mcx_top-shift,bench_workload_end_ns,1668
+mcx_top-shift,bench_workload_start_ns,1068
 mcx_top-shift,cell_area_um2,3778.63
 mcx_top-shift,core_area_um2,153463
 mcx_top-shift,die_area_um2,154294
