@@ -34,6 +34,12 @@ Figures are from release 1.1 (commit a773d48, run release-1.1): one uninterrupte
 
 ## Status
 
+Since release 1.1 (commits c4895f2 to 3c8bfaa) the design has two RTL fixes, functional power is judged over the workload's 600 measured cycles, and the top has a new layout. The figures in the table above are still release 1.1's until the release run of commit 3c8bfaa, which is in progress, has ended. On the new layout, sign-off's checks of slack, power, drop, size, placement, routing and electrical pass at the top with setup +0.2 ps and hold +0.6 ps at FF (run top-15), and the functional power is 39.04 mW a partition and 325.9 mW in all at TT, with drop of 1.72% (VDD) and 1.76% (VSS) at the top and 0.44% and 0.55% in the partition.
+
+* BIST_STATUS takes each partition's done and fail bits only once the pair has read the same for two `tck` cycles, so a done bit that reads 1 comes with that run's fail bit (unit test `tap_status_tb`).
+* Below `LANES` = 4 the input FIFO has 8 entries and holds at 4, so `LANES` = 2 takes one header every two cycles with 3 or 4 members in a partition (unit test `lanes_rate_tb`: 0.499, was 0.389). At `LANES` = 4 the netlist is unchanged.
+* `make unit-tests` runs every unit test, and CI runs it and sign-off's coverage at both levels. CI passed in a fresh clone of commit eb885df with an empty HOME (9 of 9 steps).
+
 Closed:
 
 * RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4) with its testbench, reference model and Murphi models; RTL freeze since run top-04, with one later change for timing recorded in run rtl-freeze.
@@ -77,10 +83,11 @@ The project needs the installed synthesis, place-and-route, simulation and equiv
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design and testbench checks and mutants at both levels, the partition flow through global placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels, and the floorplan checks |
+| `make ci` | the test command: lock, design, testbench, coverage and mutant checks at both levels, the unit tests, the partition flow through global placement with its checks, equivalence of the placed partition with the RTL, early sign-off of both levels, and the floorplan checks |
 | `make partition`, `make top` | each level to GDS and hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off collection |
 | `make handoff` | the hand-off views of both levels, the chain description and a manifest, under `build/handoff/` |
 | `make model` | the Murphi models (outside CI) |
+| `make unit-tests` | every unit test under `tests/unit`, and the header-rate and partition tests again at `LANES` = 2 |
 | `make gate-bench`, `make power-corners` | every bench run on the final netlists of both levels; power and current at SS, TT and FF in both modes |
 | `make final-timing-partition`, `make final-timing-top`, `make clock-report-top`, `make cell-breakdown`, `make hold-breakdown-partition`, `make hold-breakdown-top` | the final timing as sign-off reads it and its comparison with sign-off's last run, the top's clock arrivals and port windows, the added cells by kind, and each hold buffer's worst path in both modes |
