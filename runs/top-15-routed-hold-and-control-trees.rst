@@ -89,5 +89,7 @@ outputs into the spine, ``in_hdr`` and ``eg_ready``), whose slack moves by sever
 placement. No further layout was tried before the release run, so the 10 ps aim stays open with
 these figures.
 
-Not checked here: the whole sign-off runs (left to the release run), and the breakdown of the third
-layout's hold buffers.
+On the third layout ``make cell-breakdown`` counts 32,369 placed cells (release 1.1: 31,369), of
+which 2,061 are hold buffers of the repairs and 199 delay buffers of the hold ECO (release 1.1: 1,724
+together). Which paths those buffers guard was not read again (run hold-01 read release 1.1's). The
+whole sign-off runs were left to the release run.
