@@ -3,7 +3,7 @@ Integration notes
 
 donaghadee-mcx is delivered as one hard block, ``mcx_top``, with its eight partitions (``mcx_partition``, instances ``u_partition0`` to ``u_partition7``) already placed inside it. The die is 769.122 x 200.61 um and a partition 182.52 x 91.26 um. These notes give what the chip needs to place the block, connect it, feed it and bring it up. Ports and registers are in the interface document.
 
-The hand-off set of release 1.1 was collected by its clean run (run release-1.1, commit a773d48), which built both levels from an empty build folder. The partition's layout is that of release 1.0 (runs partition-09 and release-1.0); the top's is that of run top-14. Sign-off figures below are those of run release-1.1 unless a run is named.
+The hand-off set of release 1.2 was collected by its clean run (run release-1.2, commit 3c8bfaa), which built both levels from an empty build folder. The partition's layout is that of release 1.0 (runs partition-09 and release-1.0); the top's is that of run top-15. Sign-off figures below are those of run release-1.2 unless a run is named.
 
 Views
 -----
@@ -98,12 +98,12 @@ The block has one supply, VDD and VSS, at the kit's 0.7 V typical. It must be fe
    * - feed
      - each bump feeds the M9 straps under it (1.9 um, a VDD and a VSS strap every 6 um)
 
-The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.64% (VDD) and 1.50% (VSS) at the top in functional mode, and the project's target check puts the total with the partition's own at 2.59%, against its limit of 3% at 1.25 times the workload's power (run release-1.1).
+The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.72% (VDD) and 1.76% (VSS) at the top in functional mode, against the top's share of 1.8%, and the project's target check puts the total with the partition's own, at 1.25 times, at 2.70% (VDD) and 2.88% (VSS), against its limit of 3% at 1.25 times the workload's power (run release-1.2).
 
 Power and current
 -----------------
 
-Power of record is sign-off's, on a simulated workload over the final netlist with its extracted parasitics, at the kit's typical corner (TT, 0.7 V, 25 C), which is sign-off's default. The project's own estimate at SS and FF follows the table below. The functional workload is back-to-back writes to a group with all 32 members. The shift workload shifts random data through every chain at 100 MHz with the RAMs idle. Current is the power divided by 0.7 V.
+Power of record is sign-off's, on a simulated workload over the final netlist with its extracted parasitics, at the kit's typical corner (TT, 0.7 V, 25 C), which is sign-off's default. The project's own estimate at SS and FF follows the table below. The functional workload is back-to-back writes to a group with all 32 members, and power is averaged over its 600 measured cycles (1,068 to 1,668 ns of the bench's run). The shift workload shifts random data through every chain at 100 MHz with the RAMs idle. Current is the power divided by 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -115,29 +115,29 @@ Power of record is sign-off's, on a simulated workload over the final netlist wi
      - run
    * - ``mcx_partition``
      - func
-     - 33.47 mW (27.58 mW of it RAMs)
-     - 47.8 mA
-     - release-1.1
+     - 39.04 mW (27.70 mW of it RAMs)
+     - 55.8 mA
+     - release-1.2
    * - ``mcx_partition``
      - shift
      - 6.14 mW
      - 8.8 mA
-     - release-1.1
+     - release-1.2
    * - ``mcx_top``
      - func
-     - 275.8 mW (267.7 mW of it the 8 partitions)
-     - 394.0 mA
-     - release-1.1
+     - 325.9 mW (312.3 mW of it the 8 partitions)
+     - 465.6 mA
+     - release-1.2
    * - ``mcx_top``
      - shift
      - 53.1 mW (49.1 mW of it the 8 partitions)
-     - 75.8 mA
-     - release-1.1
+     - 75.9 mA
+     - release-1.2
 
 At each corner
 ~~~~~~~~~~~~~~
 
-``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. The partition's figures are from run power-01, the top's from run top-14, on the layouts of release 1.1:
+``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. The figures are from ``make power-corners`` on the layouts of release 1.2 (run top-15, the same DEF files as the release build), with the functional activity over the workload's 600 measured cycles:
 
 .. list-table:: Estimated power and current (cells, RAMs at the requirement's figures, total)
    :header-rows: 1
@@ -147,23 +147,23 @@ At each corner
      - TT
      - FF
    * - ``mcx_partition`` func
-     - 32.18 mW, 51.1 mA
-     - 33.27 mW, 47.5 mA
-     - 34.92 mW, 45.3 mA
+     - 36.36 mW, 57.7 mA
+     - 38.53 mW, 55.0 mA
+     - 41.70 mW, 54.2 mA
    * - ``mcx_partition`` shift
      - 4.98 mW, 7.9 mA
      - 5.48 mW, 7.8 mA
      - 6.30 mW, 8.2 mA
    * - ``mcx_top`` func
-     - 263.7 mW, 418.5 mA
-     - 273.0 mW, 390.0 mA
-     - 288.1 mW, 374.2 mA
+     - 300.5 mW, 476.9 mA
+     - 319.1 mW, 455.8 mA
+     - 347.4 mW, 451.1 mA
    * - ``mcx_top`` shift
-     - 43.6 mW, 69.1 mA
-     - 47.7 mW, 68.1 mA
+     - 43.8 mW, 69.4 mA
+     - 47.7 mW, 68.2 mA
      - 55.3 mW, 71.8 mA
 
-At TT the estimate reads the functional power within 1.2% of sign-off's at both levels, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.125 mW a partition and 0.86 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.05 times in functional mode, 1.15 times in shift mode), and current is highest at SS in functional mode (1.08 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
+At TT the estimate reads the functional power 1.3% (partition) and 2.1% (top) below sign-off's, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.123 mW a partition and 1.04 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.09 times in functional mode, 1.16 times in shift mode), and current is highest at SS in functional mode (1.05 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
 
 The RAMs are counted at the requirement's figures per instance (64x256 at 3.5 mW and 64x64 at 2.0 mW at full rate, 0.2 mW idle), since sign-off reads copies of their kit views without power groups. Every power, current and drop figure is therefore an estimate.
 
@@ -204,7 +204,7 @@ Clocks
 
 ``clk``, the scan clocks and ``tck`` are asynchronous to each other. The four scan clocks are one tester clock in four phases and must keep their order and their quarter period at the pins. The clock muxes that ``test_mode`` drives are not glitch-free, so ``test_mode`` must only change while ``clk`` and every ``scan_clk`` are stopped.
 
-The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it), on release 1.0's layout; it was not read again on release 1.1's, whose ``clk`` and ``tck`` figures moved by at most 7 ps.
+The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it), on release 1.0's layout. It was not read again on the later layouts. Between release 1.1's views and release 1.2's the ``clk`` figures moved by up to 21 ps and the ``tck`` figures, whose tree now also reaches the TAP's 32 status flops, by up to 34 ps.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,13 @@ The insertion delay below is from the clock pin to the registers, as the views c
      - 234.9 to 263.9
      - 177.1 to 202.7
    * - top ``clk``
-     - 742.6 to 908.8
-     - 546.6 to 656.7
-     - 431.2 to 512.0
+     - 721.5 to 915.5
+     - 536.6 to 653.9
+     - 428.0 to 505.2
    * - top ``tck``
-     - 142.3 to 170.8
-     - 104.9 to 122.9
-     - 83.5 to 97.5
+     - 176.4 to 188.9
+     - 131.6 to 141.4
+     - 104.8 to 113.3
    * - top ``scan_clk0``, shift mode
      - 550.0 to 638.3
      - 391.1 to 457.3
@@ -362,7 +362,7 @@ where ``through`` gives the level's name for a chain of its own, or the partitio
 
 The description fails to generate on a chain whose length disagrees with its flops, a flop in two chains, a gap in the chain numbers, or a port, instance or flop that the final netlist does not hold. ``make handoff-bad`` shows each script failing on a bad input.
 
-Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. The worst of each group in sign-off's shift-mode reports of run release-1.1 is:
+Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. Release 1.2's table is in its hand-off set (``mcx_top_shift_phases.txt``). Its phase boundaries read +7577.5 ps (0 to 1) and +7878.4 ps (3 to 0) of hold at FF and +1679.5 and +1404.1 ps of setup at SS, and the worst within phase 0 is +11.8 ps between the top's registers. The worst of each group in sign-off's shift-mode reports of run release-1.1, on the top's earlier layout, is:
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +444,9 @@ The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``, 13 a partition, 104 in 
 Known limits
 ------------
 
-* Setup and hold margins at sign-off are thin: +7.0 ps of setup at SS (into partition 5 at ``eg_ready``) and +4.6 ps of hold at FF (into partition 0 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.1). Both pass, but the chip's port timing has little room beyond the budgets above.
-* Hold padding: in release 1.1 the top has 1,724 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14 and hold-01). It costs area and power, not timing.
+* Setup and hold margins at sign-off are thin: +0.2 ps of setup at SS (from ``u_partition3``'s ``done_slot`` into the spine), +0.6 ps of hold at FF (from ``in_hdr``) and +1.3 ps of hold at SS (into partition 2 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.2). All pass, but the chip's port timing has little room beyond the budgets above.
+* Hold padding: in release 1.2 the top has 2,260 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14, hold-01 and top-15). It costs area and power, not timing.
 * One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
-* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
-* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.1 they were (run release-1.1), and the table is rebuilt only when those reports change.
+* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1; release 1.2's top layout on its own draw only); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
+* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.2 they were (run release-1.2), and the table is rebuilt only when those reports change. The table in these notes is release 1.1's; release 1.2's phase boundaries are quoted above it.
