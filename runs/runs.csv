@@ -25,3 +25,4 @@ top-14-hold-padding,top,signoff,0.0070,0,0.0046,0,0,3881,"hold repaired before r
 hold-01-both-modes,both,analysis,,,,,,,"hold buffers by path in functional and shift mode on the release 1.1 layouts (commit 9e9b792): partition 2,278 of 4,904 not needed at 5 ps (1,405 on scan inputs, same slack in both modes); top 271 of 1,724, none for shift mode alone but 111 on scan_in (corrects run top-14); scan inputs at their own 10 ps margin: 722 fewer buffers, setup +21.9 ps, hold +8.8 ps (below +9.3), not taken"
 release-1.1,both,signoff,0.0070,0,0.0046,0,0,3881,"release 1.1 (commit a773d48): one make signoff with --release from a fresh clone with build/ empty (3 h 41 min, 8 cores); SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30), every recorded figure equal; own checks pass; hand-off 25 files; top 31,369 placed cells (release 1.0: 44,932)"
 top-15-routed-hold-and-control-trees,top,signoff slice,0.0002,0,0.0006,0,0,3779,"layout after the TAP status change (commits 97d5bd1 on ff5b52a): routed repairs pad hold only at missed ends (first layout 11,614 hold buffers, 4,474.9 um2) and delay cells on the scan_en and test_mode trees become buffers (47 scan-enable pins over the slew limit at SS); sign-off slice with --record on both top configurations"
+release-1.2,both,signoff,0.0002,0,0.0006,0,0,3779,"release 1.2 (commit 3c8bfaa): one make signoff with --release from a fresh clone with build/ empty; SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30); own checks failed on the top SLVT share (28.6% against 25%)"
