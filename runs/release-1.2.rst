@@ -86,7 +86,9 @@ Flat timing on the same layouts (working build): +19.2 ps setup at func SS, +11.
 The top's SLVT share missed its target: 28.6% of its cells, where release 1.1 had 12.1%. The whole
 block (5.8%) and the partition (2.5%) pass. Which stage put the SLVT cells in was not read before the
 session ended; the hold ECO's flavour trims and the routed repairs, which changed in run top-15, are
-the first place to look. ``make signoff`` therefore did not end with every step passed.
+the first place to look. A count by instance name in the final netlist gives 9,260 SLVT cells: 4,621
+output port buffers, 3,366 repair buffers (``rebuffer``), 183 input port buffers, 176 slew buffers
+and 805 others. Which stage swapped them was not read. ``make signoff`` therefore did not end with every step passed.
 
 Release 1.1 against release 1.2
 -------------------------------

@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-* The top's SLVT share: the project's target check reads 28.6% of the top's 32,369 cells as SLVT in release 1.2, over the 25% allowed (release 1.1: 12.1%), so `make signoff` ended with its own checks failed. The share of the whole block, 5.8%, and the partition's, 2.5%, pass. The cause, most likely the flavour chosen by the top's new ECO repairs, was not read before the session ended.
+* The top's SLVT share: the project's target check reads 28.6% of the top's 32,369 cells as SLVT in release 1.2, over the 25% allowed (release 1.1: 12.1%), so `make signoff` ended with its own checks failed. The share of the whole block, 5.8%, and the partition's, 2.5%, pass. Of its 9,260 SLVT cells, 4,621 are output port buffers and 3,366 repair buffers; which stage swapped them was not read.
 * Margin: the aim of 10 ps is missed at the top (+0.2 ps setup from `u_partition3`'s `done_slot` into the spine, +0.6 ps hold at FF from `in_hdr`, +1.3 ps hold at SS into `eg_ready`) and at the partition's hold (+9.3 ps). The top's layout after the TAP change lost release 1.1's +7.0 and +4.6 ps, because these port windows move by several ps with each new placement; no further layout was tried (run top-15).
 * The partition's hold padding: 2,278 of its 4,904 hold buffers are more than sign-off asks at 5 ps (runs top-14 and hold-01). The top's 2,260 hold and delay buffers of release 1.2 were not read by path again.
 * Sign-off's drc reads a sample of windows; mutant 22 of the partition survives (no port sequence can show it); the gate-level runs have no delays; the corner power estimate reads shift mode about 10% below sign-off's TT figure; in the integration notes the shift-mode latency of `scan_clk0` is still release 1.0's.
