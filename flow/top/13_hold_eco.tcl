@@ -352,4 +352,23 @@ puts "test control trees: $control_buffers delay cells made buffers"
 
 report_scenes
 
+# FLAVOUR RECOVERY
+# The requirements give the switch's leakage a budget of SLVT cells, at most a quarter of them. The
+# routed repair sharpens the edges of nets into and over the partitions by faster flavours, which no
+# limit asks for: in run top-15 it took all 4,620 egress port buffers to SLVT, each with some 160 ps of
+# setup slack. Here every SLVT cell outside the clock network whose worst setup slack, in both modes,
+# is at least the recovery goal takes the LVT flavour, and then every such LVT cell the RVT one. A
+# swapped cell whose paths then fall under the recovery floor, or whose output net goes over the slew
+# bound at SS, takes its flavour back, round by round, until none is left under them. A slower
+# flavour only adds delay to data, which hold gains from; cells that no mode times stay as they are.
+set recovery_goal 50.0   ;# ps of setup slack at a cell's outputs before it is swapped
+set recovery_floor 40.0  ;# ps of setup slack that a swapped cell's paths keep
+set recovery_slew 150.0  ;# ps at SS on each pin of a swapped cell's output nets, under half the data pins' limit
+puts "flavours before the recovery: [flavour_counts]"
+flavour_recover SL L $recovery_goal $recovery_floor $recovery_slew
+flavour_recover L R $recovery_goal $recovery_floor $recovery_slew
+puts "flavours after the recovery: [flavour_counts]"
+
+report_scenes
+
 write_db $build/13_hold_eco.odb

@@ -80,3 +80,73 @@ proc finish_eco {touched report} {
     -top_routing_layer $max_routing_layer -verbose 1
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
+
+# Worst setup slack at a cell's outputs and worst slew on their nets; slack is "" where the cell
+# drives nothing, or a pin is on the clock network or untimed.
+proc recovery_read {inst} {
+  set slack ""
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || [llength [get_property $pin clocks]]} { return [list "" 0] }
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value > 1e20} { return [list "" 0] }
+    set slack [expr {$slack eq "" ? $value : min($slack, $value)}]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set value [get_property $load slew_max]
+      if {$value ne ""} { set slew [expr {max($slew, $value)}] }
+    }
+  }
+  list $slack $slew
+}
+
+# Takes each cell of one flavour with the goal's slack to the other flavour, then takes back the
+# swaps under the floor or over the slew bound until none is left; returns the number kept.
+proc flavour_recover {from to goal floor slew_bound} {
+  set db [ord::get_db]
+  set swapped [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![regexp "^(\\w+)_ASAP7_75t_${from}\$" [$master getName] -> cell]} continue
+    set target [$db findMaster ${cell}_ASAP7_75t_$to]
+    if {$target eq "NULL"} continue
+    lassign [recovery_read $inst] slack
+    if {$slack eq "" || $slack < $goal} continue
+    dict set swapped [$inst getName] [list $inst $master $target]
+  }
+  dict for {name entry} $swapped {
+    lassign $entry inst master target
+    $inst swapMaster $target
+  }
+  set candidates [dict size $swapped]
+  for {set round 0} {$round < 32} {incr round} {
+    set back {}
+    dict for {name entry} $swapped {
+      lassign [recovery_read [lindex $entry 0]] slack slew
+      if {$slack eq "" || $slack < $floor || $slew > $slew_bound} { lappend back $name }
+    }
+    puts [format "flavour recovery %s to %s, round %d: %d swapped, %d back" $from $to $round [dict size $swapped] [llength $back]]
+    if {![llength $back]} break
+    foreach name $back {
+      lassign [dict get $swapped $name] inst master
+      $inst swapMaster $master
+      dict unset swapped $name
+    }
+  }
+  if {[llength $back]} { error "flavour recovery $from to $to did not settle in 32 rounds" }
+  puts [format "flavour recovery %s to %s: %d of %d candidates kept" $from $to [dict size $swapped] $candidates]
+  return [dict size $swapped]
+}
+
+# Cells of each flavour, without taps, fillers and decaps.
+proc flavour_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]
+        && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      dict incr counts $flavour
+    }
+  }
+  return $counts
+}
