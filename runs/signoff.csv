@@ -77,10 +77,10 @@ mcx_top,core_area_um2,153463
 mcx_top,die_area_um2,154294
 mcx_top,excepted_endpoints,13292
 mcx_top,exceptions,16
-mcx_top,hold_slack_ns,0.000613
+mcx_top,hold_slack_ns,0.000913
 mcx_top,max_delays_ns,11
 mcx_top,period_ns,1
-mcx_top,power_mw,325.897
+mcx_top,power_mw,325.517
 mcx_top,setup_slack_ns,0.000221
 mcx_top,synth_cells,14514
 mcx_top,timed_endpoints,24183
@@ -105,10 +105,10 @@ mcx_top-shift,core_area_um2,153463
 mcx_top-shift,die_area_um2,154294
 mcx_top-shift,excepted_endpoints,13292
 mcx_top-shift,exceptions,16
-mcx_top-shift,hold_slack_ns,0.000613
+mcx_top-shift,hold_slack_ns,0.000913
 mcx_top-shift,max_delays_ns,11
 mcx_top-shift,period_ns,1
-mcx_top-shift,power_mw,53.0729
+mcx_top-shift,power_mw,52.9378
 mcx_top-shift,setup_slack_ns,0.000221
 mcx_top-shift,synth_cells,14514
 mcx_top-shift,timed_endpoints,24183
