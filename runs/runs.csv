@@ -26,3 +26,4 @@ hold-01-both-modes,both,analysis,,,,,,,"hold buffers by path in functional and s
 release-1.1,both,signoff,0.0070,0,0.0046,0,0,3881,"release 1.1 (commit a773d48): one make signoff with --release from a fresh clone with build/ empty (3 h 41 min, 8 cores); SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30), every recorded figure equal; own checks pass; hand-off 25 files; top 31,369 placed cells (release 1.0: 44,932)"
 top-15-routed-hold-and-control-trees,top,signoff slice,0.0002,0,0.0006,0,0,3779,"layout after the TAP status change (commits 97d5bd1 on ff5b52a): routed repairs pad hold only at missed ends (first layout 11,614 hold buffers, 4,474.9 um2) and delay cells on the scan_en and test_mode trees become buffers (47 scan-enable pins over the slew limit at SS); sign-off slice with --record on both top configurations"
 release-1.2,both,signoff,0.0002,0,0.0006,0,0,3779,"release 1.2 (commit 3c8bfaa): one make signoff with --release from a fresh clone with build/ empty; SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30); own checks failed on the top SLVT share (28.6% against 25%)"
+top-16-flavour-recovery,top,signoff slice,0.0002,0,0.0009,0,0,3779,"flavour recovery at the end of the hold ECO stage (commit 77ee9eb): SLVT cells with 50 ps of setup slack to LVT, then to RVT, none under 40 ps or over 150 ps of slew; top SLVT 9,260 to 1,354 of 32,369 cells (28.6% to 4.2%); the 4,620 egress port buffers had been made SLVT by the routed repair; sign-off slices with --record on both top configurations"

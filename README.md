@@ -18,7 +18,7 @@ Figures are from release 1.2 (commit 3c8bfaa, run release-1.2): one uninterrupte
 | flat timing across the levels, both modes, SS and FF | at least 0 | | +19.2 ps setup at SS, +11.8 ps hold at FF (+18.1 ps, +14.0 ps) | `make flat-timing` |
 | throughput | 1 header and 32 copies a cycle | 1.000 and 32.000; 0.499 headers a cycle at `LANES` = 2 with 3 or 4 members | | bench `workload`; `make unit-tests` |
 | latency, header to every member's queue | at most 10 cycles | 9 cycles | | bench `workload` |
-| SLVT share of cells | at most 25% | 2.5% | 28.6%, over the limit (12.1%); block 5.8% (3.7%) | `make check-targets` |
+| SLVT share of cells | at most 25% | 2.5% | 28.6%, over the limit (12.1%); block 5.8% (3.7%); 4.2% on the layout of run top-16 (commit 77ee9eb), not yet released | `make check-targets`; run top-16 |
 | partition outline and utilization | 2:1 at 54% | 182.52 x 91.26 um, 53.67% | | `make check-targets` |
 | channels between partitions | at most 10 um | | 5 um, spine 10 um | `make check-targets` |
 | static IR drop per rail at 1.25 times the workload, partition plus top | at most 3% in each mode | 0.443% (VDD), 0.551% (VSS) func; 0.055%, 0.057% shift, at 1.0 times | top 1.72% (VDD), 1.76% (VSS) func, 0.44% and 0.40% shift; total at 1.25 times 2.70% and 2.88% func, 0.61% and 0.58% shift | sign-off `ir`, `make check-targets` |
@@ -45,7 +45,7 @@ Closed:
 
 Open:
 
-* The top's SLVT share: the project's target check reads 28.6% of the top's 32,369 cells as SLVT in release 1.2, over the 25% allowed (release 1.1: 12.1%), so `make signoff` ended with its own checks failed. The share of the whole block, 5.8%, and the partition's, 2.5%, pass. Of its 9,260 SLVT cells, 4,621 are output port buffers and 3,366 repair buffers; which stage swapped them was not read.
+* The top's SLVT share: the project's target check reads 28.6% of the top's 32,369 cells as SLVT in release 1.2, over the 25% allowed (release 1.1: 12.1%), so `make signoff` ended with its own checks failed. The routed repair had made 4,620 egress port buffers SLVT to sharpen edges that no limit asks for; the hold ECO stage now ends with a flavour recovery, and on the layout of run top-16 (commit 77ee9eb) 1,354 cells, 4.2%, are SLVT, with the same worst setup and hold ends. A clean release run of that commit was started and has not ended.
 * Margin: the aim of 10 ps is missed at the top (+0.2 ps setup from `u_partition3`'s `done_slot` into the spine, +0.6 ps hold at FF from `in_hdr`, +1.3 ps hold at SS into `eg_ready`) and at the partition's hold (+9.3 ps). The top's layout after the TAP change lost release 1.1's +7.0 and +4.6 ps, because these port windows move by several ps with each new placement; no further layout was tried (run top-15).
 * The partition's hold padding: 2,278 of its 4,904 hold buffers are more than sign-off asks at 5 ps (runs top-14 and hold-01). The top's 2,260 hold and delay buffers of release 1.2 were not read by path again.
 * Sign-off's drc reads a sample of windows; mutant 22 of the partition survives (no port sequence can show it); the gate-level runs have no delays; the corner power estimate reads shift mode about 10% below sign-off's TT figure; in the integration notes the shift-mode latency of `scan_clk0` is still release 1.0's.
