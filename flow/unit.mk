@@ -8,7 +8,8 @@ UNIT_TESTS := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.f))))
 UNIT_LANES := 2
 UNIT_LANES_TESTS := lanes_rate_tb partition_smoke_tb
 UNIT_LANES_BUILD := $(UNIT_BUILD)/lanes$(UNIT_LANES)
-UNIT_RUNS := $(addprefix unit-,$(UNIT_TESTS)) $(addprefix unit-lanes$(UNIT_LANES)-,$(UNIT_LANES_TESTS))
+UNIT_RUNS := $(addprefix unit-,$(UNIT_TESTS)) $(addprefix unit-lanes$(UNIT_LANES)-,$(UNIT_LANES_TESTS)) \
+  unit-mutant21-tap_status_tb
 
 .PHONY: unit-tests $(UNIT_RUNS)
 unit-tests:
@@ -35,3 +36,25 @@ $(UNIT_LANES_BUILD)/%.f: tests/unit/%.f $(UNIT_LANES_BUILD)/mcx_pkg.sv
 
 $(addprefix unit-lanes$(UNIT_LANES)-,$(UNIT_LANES_TESTS)): unit-lanes$(UNIT_LANES)-%: $(UNIT_LANES_BUILD)/%.f
 	$(call simulate,$<,$*,$(UNIT_LANES_BUILD)/$*.log)
+
+# A SURVIVOR OF SIGN-OFF'S MUTANTS
+# The top's mutant 21 holds the TAP's pair-stable condition at 1, so that each synchronized done and
+# fail pair goes into BIST_STATUS at once, as before the TAP took pairs only once stable. The
+# top-level bench changes both bits on one clk edge and cannot tell the two apart; tap_status_tb,
+# which changes them picoseconds apart around tck edges, must fail on a copy of the TAP so changed.
+UNIT_MUTANT_BUILD := $(UNIT_BUILD)/mutant21
+$(UNIT_MUTANT_BUILD)/mcx_tap.sv: rtl/top/mcx_tap.sv
+	mkdir -p $(@D)
+	sed 's/if (seen_q == {fail_sync, done_sync}) begin/if (1) begin/' $< > $@
+	grep -q '^ *if (1) begin$$' $@
+
+$(UNIT_MUTANT_BUILD)/tap_status_tb.f: tests/unit/tap_status_tb.f $(UNIT_MUTANT_BUILD)/mcx_tap.sv
+	sed 's#^rtl/top/mcx_tap.sv$$#$(UNIT_MUTANT_BUILD)/mcx_tap.sv#' $< > $@
+	grep -qx '$(UNIT_MUTANT_BUILD)/mcx_tap.sv' $@
+
+.PHONY: unit-mutant21-tap_status_tb
+unit-mutant21-tap_status_tb: $(UNIT_MUTANT_BUILD)/tap_status_tb.f
+	! ( $(call simulate,$<,tap_status_tb,$(UNIT_MUTANT_BUILD)/tap_status_tb.log) )
+	grep -Eq '^tap_status_tb: [0-9]+ captures, [0-9]+ with done 1, [1-9][0-9]* failures$$' $(UNIT_MUTANT_BUILD)/tap_status_tb.log
+	@grep '^tap_status_tb: [0-9]* captures' $(UNIT_MUTANT_BUILD)/tap_status_tb.log
+	@echo "tap_status_tb fails on the TAP of mutant 21, as it should"
