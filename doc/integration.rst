@@ -3,7 +3,7 @@ Integration notes
 
 donaghadee-mcx is delivered as one hard block, ``mcx_top``, with its eight partitions (``mcx_partition``, instances ``u_partition0`` to ``u_partition7``) already placed inside it. The die is 769.122 x 200.61 um and a partition 182.52 x 91.26 um. These notes give what the chip needs to place the block, connect it, feed it and bring it up. Ports and registers are in the interface document.
 
-The hand-off set of release 1.2 was collected by its clean run (run release-1.2, commit 3c8bfaa), which built both levels from an empty build folder. The partition's layout is that of release 1.0 (runs partition-09 and release-1.0); the top's is that of run top-15. Sign-off figures below are those of run release-1.2 unless a run is named.
+The hand-off set of release 1.3 was collected by its clean run (run release-1.3, commit e89f276), which built both levels from an empty build folder. The partition's layout is that of release 1.0 (runs partition-09 and release-1.0); the top's is that of run top-16, which has release 1.2's placement and wiring with other flavours of some cells. Sign-off figures below are those of run release-1.3 unless a run is named.
 
 Views
 -----
@@ -98,7 +98,7 @@ The block has one supply, VDD and VSS, at the kit's 0.7 V typical. It must be fe
    * - feed
      - each bump feeds the M9 straps under it (1.9 um, a VDD and a VSS strap every 6 um)
 
-The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.72% (VDD) and 1.76% (VSS) at the top in functional mode, against the top's share of 1.8%, and the project's target check puts the total with the partition's own, at 1.25 times, at 2.70% (VDD) and 2.88% (VSS), against its limit of 3% at 1.25 times the workload's power (run release-1.2).
+The feed points that sign-off uses are written from the grid stage's bump list into the top's sign-off configuration, and the build fails when the two differ. On these feeds sign-off computed a drop of 1.716% (VDD) and 1.756% (VSS) at the top in functional mode, against the top's share of 1.8%, and the project's target check puts the total with the partition's own, at 1.25 times, at 2.70% (VDD) and 2.88% (VSS), against its limit of 3% at 1.25 times the workload's power (run release-1.3).
 
 Power and current
 -----------------
@@ -117,27 +117,27 @@ Power of record is sign-off's, on a simulated workload over the final netlist wi
      - func
      - 39.04 mW (27.70 mW of it RAMs)
      - 55.8 mA
-     - release-1.2
+     - release-1.3
    * - ``mcx_partition``
      - shift
      - 6.14 mW
      - 8.8 mA
-     - release-1.2
+     - release-1.3
    * - ``mcx_top``
      - func
-     - 325.9 mW (312.3 mW of it the 8 partitions)
-     - 465.6 mA
-     - release-1.2
+     - 325.5 mW (312.3 mW of it the 8 partitions)
+     - 465.0 mA
+     - release-1.3
    * - ``mcx_top``
      - shift
-     - 53.1 mW (49.1 mW of it the 8 partitions)
-     - 75.9 mA
-     - release-1.2
+     - 52.9 mW (49.1 mW of it the 8 partitions)
+     - 75.6 mA
+     - release-1.3
 
 At each corner
 ~~~~~~~~~~~~~~
 
-``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. The figures are from ``make power-corners`` on the layouts of release 1.2 (run top-15, the same DEF files as the release build), with the functional activity over the workload's 600 measured cycles:
+``make power-corners`` estimates power at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) in both modes. A gate-level run of the bench writes the switching activity of partition 0 (the top's RTL over the partition's final netlist) and of the top's own cells, with the cells' registers started at random values; an OpenROAD session a corner reads each level's final DEF with the hand-off parasitics at that corner, the mode's constraints and that activity. The RAMs stay at the requirement's figures at every corner, and the top adds its 8 partitions at the partition's figure. The figures are from ``make power-corners`` on the layouts of release 1.3 (run top-16, the same DEF files as the release build), with the functional activity over the workload's 600 measured cycles:
 
 .. list-table:: Estimated power and current (cells, RAMs at the requirement's figures, total)
    :header-rows: 1
@@ -155,15 +155,15 @@ At each corner
      - 5.48 mW, 7.8 mA
      - 6.30 mW, 8.2 mA
    * - ``mcx_top`` func
-     - 300.5 mW, 476.9 mA
-     - 319.1 mW, 455.8 mA
-     - 347.4 mW, 451.1 mA
+     - 299.4 mW, 475.3 mA
+     - 318.7 mW, 455.3 mA
+     - 346.9 mW, 450.5 mA
    * - ``mcx_top`` shift
-     - 43.8 mW, 69.4 mA
-     - 47.7 mW, 68.2 mA
-     - 55.3 mW, 71.8 mA
+     - 43.0 mW, 68.3 mA
+     - 47.6 mW, 67.9 mA
+     - 55.1 mW, 71.6 mA
 
-At TT the estimate reads the functional power 1.3% (partition) and 2.1% (top) below sign-off's, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.123 mW a partition and 1.04 mW in the top's own cells at SS, seven to eight times TT's. Against TT, power is highest at FF (1.09 times in functional mode, 1.16 times in shift mode), and current is highest at SS in functional mode (1.05 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
+At TT the estimate reads the functional power 1.3% (partition) and 2.1% (top) below sign-off's, and shift-mode power 11% (partition) and 10% (top) below it: in the four-state run some RAM read paths stay unknown for part of the shift window, and their toggles are not counted. Leakage of the cells is 0.123 mW a partition and 0.32 mW in the top's own cells at SS (1.04 mW before the top's flavour recovery, run top-16), seven to eight times TT's. Against TT, power is highest at FF (1.09 times in functional mode, 1.16 times in shift mode), and current is highest at SS in functional mode (1.04 times, at the lower supply) and at FF in shift mode (1.05 times). For supply sizing, scale sign-off's TT figures by these ratios. The figures rest on the RAMs' estimates, as every power figure here does.
 
 The RAMs are counted at the requirement's figures per instance (64x256 at 3.5 mW and 64x64 at 2.0 mW at full rate, 0.2 mW idle), since sign-off reads copies of their kit views without power groups. Every power, current and drop figure is therefore an estimate.
 
@@ -204,7 +204,7 @@ Clocks
 
 ``clk``, the scan clocks and ``tck`` are asynchronous to each other. The four scan clocks are one tester clock in four phases and must keep their order and their quarter period at the pins. The clock muxes that ``test_mode`` drives are not glitch-free, so ``test_mode`` must only change while ``clk`` and every ``scan_clk`` are stopped.
 
-The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-11 (the latency of each of the top's 2,688 registers on it), on release 1.0's layout. It was not read again on the later layouts. Between release 1.1's views and release 1.2's the ``clk`` figures moved by up to 21 ps and the ``tck`` figures, whose tree now also reaches the TAP's 32 status flops, by up to 34 ps.
+The insertion delay below is from the clock pin to the registers, as the views carry it in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rising edge, input transition 0). The top's views are of functional mode and carry no shift phase, so ``scan_clk0`` is given from sign-off's shift-mode timing of run top-16 (the arrival at each of the top's 2,688 registers on it), on release 1.3's layout. Those arrivals include the driver that the constraints put on the clock port; on the same reading the top's ``tck`` registers sit at 229.7 to 236.1 ps at SS, against the view's 176.4 to 188.9 ps. Between release 1.1's views and release 1.2's the ``clk`` figures moved by up to 21 ps and the ``tck`` figures, whose tree now also reaches the TAP's 32 status flops, by up to 34 ps. Release 1.3's views give release 1.2's figures, since its clock trees are the same.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +230,11 @@ The insertion delay below is from the clock pin to the registers, as the views c
      - 131.6 to 141.4
      - 104.8 to 113.3
    * - top ``scan_clk0``, shift mode
-     - 550.0 to 638.3
-     - 391.1 to 457.3
-     - 300.9 to 356.9
+     - 580.4 to 680.1
+     - 413.9 to 471.6
+     - 319.0 to 367.4
 
-In shift mode ``scan_clk1`` to ``scan_clk3`` reach the partitions' ``scan_clk`` pins 271 to 473 ps after their edge at SS and 144 to 301 ps at FF, on the paths that sign-off's shift-mode reports list (run top-11, release 1.0's layout), and the partition's own tree then adds its view's figures.
+In shift mode ``scan_clk1`` to ``scan_clk3`` reach the partitions' ``scan_clk`` pins 258 to 471 ps after their edge at SS and 136 to 300 ps at FF, on the paths that sign-off's shift-mode reports list (run top-16, release 1.3's layout; release 1.0's read 271 to 473 and 144 to 301 ps), and the partition's own tree then adds its view's figures.
 
 Port budgets
 ------------
@@ -362,7 +362,7 @@ where ``through`` gives the level's name for a chain of its own, or the partitio
 
 The description fails to generate on a chain whose length disagrees with its flops, a flop in two chains, a gap in the chain numbers, or a port, instance or flop that the final netlist does not hold. ``make handoff-bad`` shows each script failing on a bad input.
 
-Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. Release 1.2's table is in its hand-off set (``mcx_top_shift_phases.txt``). Its phase boundaries read +7577.5 ps (0 to 1) and +7878.4 ps (3 to 0) of hold at FF and +1679.5 and +1404.1 ps of setup at SS, and the worst within phase 0 is +11.8 ps between the top's registers. The worst of each group in sign-off's shift-mode reports of run release-1.1, on the top's earlier layout, is:
+Within a phase, hold in shift mode rests on the paths' own delays. Across phases, the 2.5 ns between the phases covers it. Release 1.3's table is in its hand-off set (``mcx_top_shift_phases.txt``), from sign-off's shift-mode reports of run release-1.3. The worst of each group is:
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +373,8 @@ Within a phase, hold in shift mode rests on the paths' own delays. Across phases
      - setup at SS, ps
    * - phase 0 to 1
      - top to partition
-     - +7566.8
-     - +1736.4
+     - +7588.0
+     - +1679.5
    * - phase 1 to 2
      - none
      -
@@ -385,40 +385,40 @@ Within a phase, hold in shift mode rests on the paths' own delays. Across phases
      -
    * - phase 3 to 0
      - partition to top
-     - +7918.9
-     - +1369.6
+     - +7901.4
+     - +1404.1
    * - phase 0 to 3
      - top to partition
-     - +2510.6
-     - +6691.2
+     - +2567.5
+     - +6625.5
    * - phase 1 to 0
      - partition to top
-     - +2705.6
-     - +6640.1
+     - +2670.3
+     - +6640.2
    * - phase 0 to 2, phase 2 to 0
      - top to partition, partition to top
-     - +4999.1, +5314.8
-     - +4229.9, +3984.3
+     - +5012.1, +5320.1
+     - +4177.8, +4017.0
    * - within phase 0
      - top registers
-     - +12.4
-     - +9033.2
+     - +11.8
+     - +9035.3
    * - within phase 0
      - top to partition, partition to top
-     - +95.7, +30.2
-     - +8976.5, +9493.2
+     - +118.0, +17.7
+     - +8920.8, +9461.4
    * - within phase 0
      - ports to and from the top's registers
-     - +35.9, +51.1
-     - +4549.0, +4617.8
+     - +24.3, +69.7
+     - +4551.3, +4615.7
    * - within phases 0 to 3
      - chain joints (partition j to j+4)
-     - +96.6 to +98.0
-     - +9504.1 to +9506.0
+     - +96.8 to +97.9
+     - +9504.2 to +9505.8
    * - within phases 0 to 3
      - chain ports to and from the partitions
-     - +34.7 to +953.7
-     - +2867.3 to +4633.6
+     - +90.8 to +953.5
+     - +2752.1 to +4704.9
 
 The partitions of phases 1 to 3 meet each other only through the top on phase 0, so boundaries 1 to 2 and 2 to 3 carry no path. Each group is the worst over the endpoints' worst paths, so a crossing that is not the worst path at its endpoint is not seen there. Flat timing (``make flat-timing``, shift mode at FF) reads every pair of phases with no such limit, through both levels' netlists, and finds no path from phase 1 to 2 or from 2 to 3 either. The full table is ``mcx_top_shift_phases.txt``.
 
@@ -444,9 +444,9 @@ The RAMs (``fakeram7_64x256`` and ``fakeregfile_64x64``, 13 a partition, 104 in 
 Known limits
 ------------
 
-* Setup and hold margins at sign-off are thin: +0.2 ps of setup at SS (from ``u_partition3``'s ``done_slot`` into the spine), +0.6 ps of hold at FF (from ``in_hdr``) and +1.3 ps of hold at SS (into partition 2 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.2). All pass, but the chip's port timing has little room beyond the budgets above.
-* Hold padding: in release 1.2 the top has 2,260 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14, hold-01 and top-15). It costs area and power, not timing.
-* One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show.
+* Setup and hold margins at sign-off are thin: +0.2 ps of setup at SS (from ``u_partition3``'s ``done_slot`` into the spine), +0.9 ps of hold at FF (from ``in_hdr``) and +1.3 ps of hold at SS (into partition 2 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.3). All pass, but the chip's port timing has little room beyond the budgets above.
+* Hold padding: in release 1.3, as in release 1.2, the top has 2,260 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14, hold-01 and top-15). It costs area and power, not timing.
+* One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show. One of the top's survives the top-level bench (21, the TAP's pair-stable condition held at 1), since the bench changes a partition's done and fail bits on one edge; the unit test ``tap_status_tb``, which changes them apart, fails on it.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
-* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1; release 1.2's top layout on its own draw only); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
-* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.2 they were (run release-1.2), and the table is rebuilt only when those reports change. The table in these notes is release 1.1's; release 1.2's phase boundaries are quoted above it.
+* Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1; release 1.3's top layout, which has release 1.2's wiring, on its own draw only); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
+* The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.3 they were (run release-1.3), and the table is rebuilt only when those reports change. The table in these notes is release 1.3's.

@@ -123,3 +123,7 @@ Release 1.1 against release 1.2
 
 Not read here: the hand-off manifest (the hand-off step was still running when this was written),
 hold buffers by path, and drc draws beyond sign-off's own.
+
+Later reads (run release-1.3): the top's surviving mutant 21 (the TAP's pair-stable condition held at
+1) is not an equivalent mutant, as the README of this release called it; the top-level bench cannot
+tell it apart, and ``tap_status_tb`` fails on it. Run top-16 reads which stage made the SLVT cells.

@@ -28,3 +28,4 @@ top-15-routed-hold-and-control-trees,top,signoff slice,0.0002,0,0.0006,0,0,3779,
 release-1.2,both,signoff,0.0002,0,0.0006,0,0,3779,"release 1.2 (commit 3c8bfaa): one make signoff with --release from a fresh clone with build/ empty; SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30); own checks failed on the top SLVT share (28.6% against 25%)"
 top-16-flavour-recovery,top,signoff slice,0.0002,0,0.0009,0,0,3779,"flavour recovery at the end of the hold ECO stage (commit 77ee9eb): SLVT cells with 50 ps of setup slack to LVT, then to RVT, none under 40 ps or over 150 ps of slew; top SLVT 9,260 to 1,354 of 32,369 cells (28.6% to 4.2%); the 4,620 egress port buffers had been made SLVT by the routed repair; sign-off slices with --record on both top configurations"
 top-17-flavour-trim-goal,top,signoff slice,0.0137,0,-0.0009,0,0,,"flavour trim goal 30 ps with hold floors 4, 12 and 16 ps on run top-16 (sign-off slack only): setup +13.7, +13.7, +8.5 ps; hold at SS +0.3, +0.3, +0.2 ps (eg_ready[9]); hold at FF -0.9, +2.7, +4.3 ps; no trial lifts the worst margin; the flow keeps goal 16 ps and floor 4 ps"
+release-1.3,both,signoff,0.0002,0,0.0009,0,0,3779,"release 1.3 (commit e89f276): one make signoff with --release from a fresh clone with build/ empty (13:54 to 19:06, 8 cores); SIGNOFF PASS for mcx_partition (29), mcx_partition-shift (29), mcx_top (30) and mcx_top-shift (30); own checks passed (top SLVT 4.2%); hand-off 25 files"
