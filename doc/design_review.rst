@@ -76,7 +76,7 @@ DR1 to DR10 come from the design review of the plan, made before any design work
      - BIST starts while headers launched before the hold reached the top are still on their way. They read cleared overlay words, make no copies, and their slots are freed. Headers held at T0 to T2 meet the same fate when the hold drops at the end of the run.
      - high
      - A run begins only after the partition has been quiescent with its hold high for 8 cycles, more than the round trip. The partition stays held after the run until software writes PART_CONTROL.
-     - bench ``test=bist`` (a request while headers are on their way)
+     - bench ``test=bist`` (a request in full-rate traffic, whose headers wait at T0 to T2 through the run and make their copies after the resume); unit test ``bist_round_trip_tb`` (a request with every partition quiet and one header on its way, offered one edge later on each try: the last header that the top launches before the hold reaches it makes its copies before the run, the next waits at T0 to T2 and makes them after the resume)
    * - R4
      - The TAP holds its request until acknowledged. A ``rst_n`` before the acknowledge leaves the fabric unarmed with the request high, and neither side moves until ``trst_n``.
      - medium

@@ -446,7 +446,7 @@ Known limits
 
 * Setup and hold margins at sign-off are thin: +0.2 ps of setup at SS (from ``u_partition3``'s ``done_slot`` into the spine), +0.9 ps of hold at FF (from ``in_hdr``) and +1.3 ps of hold at SS (into partition 2 at ``eg_ready``) at the top, and +9.3 ps of hold at FF in the partition (run release-1.3). All pass, but the chip's port timing has little room beyond the budgets above.
 * Hold padding: in release 1.3, as in release 1.2, the top has 2,260 hold and delay buffers (release 1.0: 15,683, 14,319 of them on the egress outputs), and each partition 4,904, of which 2,278 are more than sign-off asks at 5 ps (runs top-14, hold-01 and top-15). It costs area and power, not timing.
-* One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show. One of the top's survives the top-level bench (21, the TAP's pair-stable condition held at 1), since the bench changes a partition's done and fail bits on one edge; the unit test ``tap_status_tb``, which changes them apart, fails on it.
+* One mutant of the partition's draw survives (22, the queue's empty flag in the one cycle after a write), which no port sequence can show. One of the top's survives the top-level bench (21, the TAP's pair-stable condition held at 1), since the bench changes a partition's done and fail bits on one edge; the unit test ``tap_status_tb``, which changes them apart, fails on it. The top-level bench also passes on a BIST engine that leaves waiting in its first quiet cycle (the quiet count compared with 8 in place of 7, which wraps to 0 in its three bits), since its requests come with every partition idle or in full-rate traffic; the unit test ``bist_round_trip_tb``, which offers one header to quiet partitions at the edge where the hold reaches the top, fails on it.
 * The gate-level runs (``make gate-bench``: all 12 runs of the testbench, the TAP and BIST run and the read-fault run among them, on the final netlists of both levels) run without delays. Timing is judged by sign-off and flat timing alone; no run with back-annotated delays was made.
 * Sign-off's drc reads a sample of each die's 10 um windows: 324 of the top's 1617 and 38 of the partition's 190 on each draw. Each level passed on five draws (runs release-1.0, top-14 and release-1.1; release 1.3's top layout, which has release 1.2's wiring, on its own draw only); no draw reads the whole die. The chip's own DRC must read the whole layout, with the real RAMs in place.
 * The shift-phase table reads the top's last sign-off reports, which must be of the same layout as the views. In release 1.3 they were (run release-1.3), and the table is rebuilt only when those reports change. The table in these notes is release 1.3's.

@@ -9,7 +9,7 @@ UNIT_LANES := 2
 UNIT_LANES_TESTS := lanes_rate_tb partition_smoke_tb
 UNIT_LANES_BUILD := $(UNIT_BUILD)/lanes$(UNIT_LANES)
 UNIT_RUNS := $(addprefix unit-,$(UNIT_TESTS)) $(addprefix unit-lanes$(UNIT_LANES)-,$(UNIT_LANES_TESTS)) \
-  unit-mutant21-tap_status_tb
+  unit-mutant21-tap_status_tb unit-bist_quiet-bist_round_trip_tb
 
 .PHONY: unit-tests $(UNIT_RUNS)
 unit-tests:
@@ -58,3 +58,27 @@ unit-mutant21-tap_status_tb: $(UNIT_MUTANT_BUILD)/tap_status_tb.f
 	grep -Eq '^tap_status_tb: [0-9]+ captures, [0-9]+ with done 1, [1-9][0-9]* failures$$' $(UNIT_MUTANT_BUILD)/tap_status_tb.log
 	@grep '^tap_status_tb: [0-9]* captures' $(UNIT_MUTANT_BUILD)/tap_status_tb.log
 	@echo "tap_status_tb fails on the TAP of mutant 21, as it should"
+
+# A FAULT OF THE BIST ENGINE'S QUIET COUNT
+# With the waiting state's count compared with QUIET_CYCLES instead of QUIET_CYCLES - 1, the
+# comparison wraps to 0 in its three bits, so a waiting partition runs in its first quiet cycle,
+# before the headers that the top launched before the hold reached it have arrived. The top-level
+# bench passes on it. bist_round_trip_tb, on a copy of the engine so changed, must fail: the last
+# header launched before the hold waits in the input FIFO through the run, meets the cleared overlay
+# words and makes none of its 8 copies.
+UNIT_BIST_BUILD := $(UNIT_BUILD)/bist_quiet
+$(UNIT_BIST_BUILD)/mcx_bist.sv: rtl/partition/mcx_bist.sv
+	mkdir -p $(@D)
+	sed "s/quiet_count_q == 3'(QUIET_CYCLES - 1)/quiet_count_q == 3'(QUIET_CYCLES - 0)/" $< > $@
+	grep -q "^ *if (quiet && quiet_count_q == 3'(QUIET_CYCLES - 0)) begin$$" $@
+
+$(UNIT_BIST_BUILD)/bist_round_trip_tb.f: tests/unit/bist_round_trip_tb.f $(UNIT_BIST_BUILD)/mcx_bist.sv
+	sed 's#^rtl/partition/mcx_bist.sv$$#$(UNIT_BIST_BUILD)/mcx_bist.sv#' $< > $@
+	grep -qx '$(UNIT_BIST_BUILD)/mcx_bist.sv' $@
+
+.PHONY: unit-bist_quiet-bist_round_trip_tb
+unit-bist_quiet-bist_round_trip_tb: $(UNIT_BIST_BUILD)/bist_round_trip_tb.f
+	! ( $(call simulate,$<,bist_round_trip_tb,$(UNIT_BIST_BUILD)/bist_round_trip_tb.log) )
+	grep -Eq '^FAIL at edge [0-9]+: offset [0-9]+: 0 copies at port 1, expected 1$$' $(UNIT_BIST_BUILD)/bist_round_trip_tb.log
+	@grep -E '^bist_round_trip_tb: (header|last)' $(UNIT_BIST_BUILD)/bist_round_trip_tb.log
+	@echo "bist_round_trip_tb fails on the BIST engine with the quiet count compared with QUIET_CYCLES, as it should"

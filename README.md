@@ -39,6 +39,7 @@ Closed:
 * RTL of both levels at full size (8 partitions, 104 RAMs, `LANES` = 4) with its testbench, reference model and Murphi models; RTL freeze since run top-04, with three later changes recorded in run rtl-freeze: the AHB slave's decode, for timing, and two fixes after release 1.1.
 * BIST_STATUS takes each partition's done and fail bits only once the pair has read the same for two `tck` cycles, so a done bit that reads 1 comes with that run's fail bit (unit test `tap_status_tb`, which read done 1 with fail 0 in 10 of 360 captures before the fix).
 * Below `LANES` = 4 the input FIFO holds at 4 of 8 entries, derived in the specification (Flow control), so `LANES` = 2 takes one header every two cycles with 3 or 4 members in a partition (unit test `lanes_rate_tb`: 0.499, was 0.389). The netlist at `LANES` = 4 is unchanged.
+* A BIST request with every partition quiet and one header on its way: unit test `bist_round_trip_tb` offers one header at the ports of the whole block a given number of edges after the request's Update-DR, one edge later on each try, and finds the last header that the top launches before the hold reaches it (taken 6 edges after Update-DR), whose 8 copies leave before the run, and the next, which waits at T0 to T2 and makes its copies after the resume. It fails on a BIST engine that leaves waiting in its first quiet cycle, which the top-level bench passes.
 * The top's SLVT share: the routed repair had made the 4,620 egress port buffers SLVT to sharpen edges that no limit asks for (28.6% of the top's cells in release 1.2). The hold ECO stage now ends with a flavour recovery, which leaves 1,354 SLVT cells, 4.2%, with the same worst setup and hold ends (run top-16).
 * Release 1.3: both levels and both shift-mode configurations pass sign-off with the release bars in one clean build, every own check passes and the hand-off set is collected (run release-1.3). Functional power and drop are judged over the workload window, and every drop stays within its share.
 * The test command (`make ci`, through `.ci/run`) runs coverage and the unit tests too, and passed in a fresh clone of commit 17d92cd with an empty HOME (9 of 9 steps).
@@ -48,7 +49,7 @@ Open:
 
 * Margin: the aim of 10 ps is missed at the top (+0.2 ps setup from `u_partition3`'s `done_slot` into the spine, +0.9 ps hold at FF from `in_hdr`, +1.3 ps hold at SS into `eg_ready`) and at the partition's hold (+9.3 ps). Run top-17 read both top ends term by term: sign-off reads the long `done_slot` wire 12.8 ps slower than the flow, and the capture clock of the `eg_ready` window 8.7 ps later. A higher goal for the hold ECO's flavour trim takes setup to +13.7 ps, but the `eg_ready` hold at SS stays at +0.2 to +1.3 ps, so the flow keeps its settings.
 * The partition's hold padding: 2,278 of its 4,904 hold buffers are more than sign-off asks at 5 ps (runs top-14 and hold-01). The top's 2,260 hold and delay buffers were not read by path again after release 1.1.
-* Sign-off's drc reads a sample of windows; mutant 22 of the partition survives (no port sequence can show it); the top's mutant 21 (the TAP's pair-stable condition held at 1) survives the top-level bench, whose zero-delay runs change done and fail on one edge, and only `tap_status_tb` catches it; the gate-level runs have no delays; the corner power estimate reads shift mode about 10% below sign-off's TT figure.
+* Sign-off's drc reads a sample of windows; mutant 22 of the partition survives (no port sequence can show it); the top's mutant 21 (the TAP's pair-stable condition held at 1) survives the top-level bench, whose zero-delay runs change done and fail on one edge, and only `tap_status_tb` catches it; the top-level bench also passes on a BIST engine that leaves waiting in its first quiet cycle (the quiet count compared with 8 in place of 7), and only `bist_round_trip_tb` catches it; the gate-level runs have no delays; the corner power estimate reads shift mode about 10% below sign-off's TT figure.
 
 ## Releases
 
@@ -83,6 +84,6 @@ The project needs the installed synthesis, place-and-route, simulation and equiv
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off collection |
 | `make handoff` | the hand-off views of both levels, the chain description and a manifest, under `build/handoff/` |
 | `make model` | the Murphi models (outside CI) |
-| `make unit-tests` | every unit test under `tests/unit`, and the header-rate and partition tests again at `LANES` = 2, and `tap_status_tb` on a copy of the TAP with sign-off's surviving mutant 21, where it must fail |
+| `make unit-tests` | every unit test under `tests/unit`, and the header-rate and partition tests again at `LANES` = 2, `tap_status_tb` on a copy of the TAP with sign-off's surviving mutant 21, and `bist_round_trip_tb` on a copy of the BIST engine whose quiet count wraps to 0, where each must fail |
 | `make gate-bench`, `make power-corners` | every bench run on the final netlists of both levels; power and current at SS, TT and FF in both modes |
 | `make final-timing-partition`, `make final-timing-top`, `make clock-report-top`, `make cell-breakdown`, `make hold-breakdown-partition`, `make hold-breakdown-top` | the final timing as sign-off reads it and its comparison with sign-off's last run, the top's clock arrivals and port windows, the added cells by kind, and each hold buffer's worst path in both modes |
