@@ -42,7 +42,7 @@ Closed:
 * A BIST request with every partition quiet and one header on its way: unit test `bist_round_trip_tb` offers one header at the ports of the whole block a given number of edges after the request's Update-DR, one edge later on each try, and finds the last header that the top launches before the hold reaches it (taken 6 edges after Update-DR), whose 8 copies leave before the run, and the next, which waits at T0 to T2 and makes its copies after the resume. It fails on a BIST engine that leaves waiting in its first quiet cycle, which the top-level bench passes.
 * The top's SLVT share: the routed repair had made the 4,620 egress port buffers SLVT to sharpen edges that no limit asks for (28.6% of the top's cells in release 1.2). The hold ECO stage now ends with a flavour recovery, which leaves 1,354 SLVT cells, 4.2%, with the same worst setup and hold ends (run top-16).
 * Release 1.3: both levels and both shift-mode configurations pass sign-off with the release bars in one clean build, every own check passes and the hand-off set is collected (run release-1.3). Functional power and drop are judged over the workload window, and every drop stays within its share.
-* The test command (`make ci`, through `.ci/run`) runs coverage and the unit tests too, and passed in a fresh clone of commit 17d92cd with an empty HOME (9 of 9 steps).
+* The test command (`make ci`, through `.ci/run`) runs coverage and the unit tests too, and passed in a fresh clone of commit a52103e with an empty HOME (9 of 9 steps, `bist_round_trip_tb` and its run on the faulty BIST engine among the unit tests).
 * Hand-off: `make handoff` collects GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode, the chain description and the shift-phase table of both levels with a manifest; `doc/integration.rst` describes them.
 
 Open:
